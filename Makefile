@@ -66,7 +66,7 @@ $(BUILD)/place/inputs.sha: $(PDN) FORCE
 
 $(BUILD)/cts/inputs.sha: $(PLACE) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(PLACE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/repair.tcl flow/common.tcl flow/wire_rc.tcl flow/clock_leaves.tcl flow/cts.tcl flow/cts_repair.tcl constraints/func.sdc "=$(THREADS)"
+	@$(STAMP) $@ $(PLACE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/repair.tcl flow/common.tcl flow/wire_rc.tcl flow/strips.tcl flow/clock_leaves.tcl flow/cts.tcl flow/cts_repair.tcl constraints/func.sdc "=$(THREADS)"
 
 $(BUILD)/grt/inputs.sha: $(CTS) FORCE
 	@mkdir -p $(@D)

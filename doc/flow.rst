@@ -260,10 +260,15 @@ tree builder hangs every gate on the tree above it and builds a tree of its
 own from the gate's output, so a gate far from its registers put a second
 deep tree behind the first. The first tree's 2.9 ns of insertion delay at
 the slow corner came mostly from that, and from the chain of delay buffers
-that balanced the free registers against those deep branches. The
+that balanced the free registers against those deep branches. Registers on
+both sides of a macro strip are first cut along the strip. The
 ``config_cdc`` gates stay single, because the crossings check reads them as
-the qualifiers of the held buses. A root buffer is placed beside each clock
-pin, so the pin's own driver carries no long wire.
+the qualifiers of the held buses. Each ACS's step gate stays single too, so
+that the restart flops and the metric register of one loop hang on one gated
+tree. Split by place, its copies hung on leaves 0.2 to 0.3 ns apart, and the
+loop's capture clock came that much before its launch clock. A root buffer
+is placed beside each clock pin, so the pin's own driver carries no long
+wire.
 
 ``clock_tree_synthesis`` then builds the trees with leaves of at most 8
 sinks within 60 um (the kit's fanout limit of 8 applies to clock nets too),
@@ -277,6 +282,9 @@ The script edits that follow each end on a leaf of our own or a moved pin:
   of a macro strip, is cut by place into parts of at most 8 within 120 um,
   each with a copy of the buffer at its middle. Such a leaf around a strip
   gave the first tree's clock-pin slews of up to 0.44 ns.
+- No clock net may cross a macro strip (see below). A load beyond a strip
+  moves to an output of its own branch on its side, or is fed through a
+  buffer beside the strip's end.
 - A clock gate whose registers arrive later than the register mean by more
   than 0.05 ns moves up its branch, as a clock pin does below.
 - The 16 SRAM clock pins (``A_CLK``, ``B_CLK``) move up their branches to
@@ -284,7 +292,19 @@ The script edits that follow each end on a leaf of our own or a moved pin:
 - Every ``clk`` register behind an input or ahead of an output moves to a
   leaf of port registers (at most 8 of one gate or of the free tree within
   120 um), driven from the branch whose arrival brings the leaf nearest the
-  register mean.
+  register mean. Where even the gate's own output leaves such a leaf late,
+  the leaf gets a copy of the gate beside it, and the copy's clock pin is
+  hung from the free tree where the leaf arrives nearest the mean. The
+  input stage's gate, shared by registers across the front end, left its
+  port leaves 0.28 to 0.30 ns late.
+- Two groups of flops get leaves of useful skew (``USEFUL_SKEW``), because
+  no placement closes the paths through them. The ACS restart flops launch
+  the worst path of each loop and are clocked 0.30 ns early, since the paths
+  into them come from the window control with time to spare. The LLR unit's
+  ``alpha_word`` register takes the forward ACS's metric through the
+  relative-metric logic (a maximum of four and four subtractions, about
+  7 ns at the slow corner) and feeds only the alpha macro's write port, so
+  it is clocked 0.80 ns late.
 - The ECO leaves of the plan (section Provisions for the functional ECO) are
   built as ``clkbuf_eco_*``: ungated ``clk`` leaves of at most 6 scan flops
   beside ``frame_start``, beside the ``clk`` side of ``config_cdc``, in the
@@ -299,6 +319,25 @@ move must leave the new net with at most 8 loads and at most 0.30 ns of slew
 (``MOVED_PIN_SLEW``), and a buffer left without a load is removed. A leaf of
 our own is fed from the branch output that brings it nearest its target, and
 up to 4 delay buffers are added where no output is late enough.
+
+Metal1 to Metal4 are blocked over the macros and Metal5 runs east-west,
+so no wire crosses a strip north to south. The tree builder and the
+estimates before global routing draw a net straight across, while the router
+takes it round the strip's west end or through the 60 um gap in S2, up to
+2.2 mm further. On the closure pass's first tree, 12 clock nets crossed a
+strip, and the far leaf of ``clkbuf_3_6_0_clk_root`` took 0.43 ns at global
+routing against 0.10 ns for its near leaf, which broke hold by 0.67 ns.
+``flow/strips.tcl`` finds the strips from the macros and gives the detour
+of a route between two points (gaps narrower than 30 um count as closed).
+After the tree builder every clock net is taken in order of its driver's
+arrival. A load more than 300 um round a strip moves to the output of its
+own branch on its side, within 300 um, whose arrival is nearest the load's
+present estimate, with delay buffers if that output is early. A detour of
+300 um costs about 0.03 ns (the wire's Elmore delay and a ``buf_16``'s
+charge of it), 1,600 um about 0.54 ns. Where the nearest output would leave
+the load later than the detour does, the load is fed through a ``buf_16``
+beside the strip's end, so that the estimates see the real length of the
+wire and the buffer drives its second half.
 
 The SRAM lead comes from the macros' slow Liberty tables. A read takes about
 5.3 ns from the clock (5.27 to 5.35 ns at 0.03 to 0.19 ns of clock slew and
@@ -316,10 +355,13 @@ session, ``flow/cts_repair.tcl``. In one session ``repair_design`` crashed
 (signal 11 in ``findFlatDbNet``) on a pin of a buffer that the leaf edits had
 removed, as it did in placement. The second session reads the SDC with
 ``::clock_tree_built`` set, so that the port budgets take their reference
-pin from the built tree, and clocks are propagated. Repair follows in this order: ``repair_design``, setup repair,
-hold repair with a margin of 0.04 ns, setup repair once more, and detailed
-placement after each. Every setup repair removes chained ``rebuffer*`` cells
-and repairs again, as in placement (``flow/repair.tcl``). For hold repair the
+pin from the built tree, and clocks are propagated. Repair follows in this
+order: ``repair_design``, setup repair, hold repair with a margin of
+0.04 ns, and detailed placement after each. A second setup repair after
+hold took about 20 minutes on the closure pass and moved the worst slack
+by 0.02 ns (TNS from -147 to -129 ns), so setup is left to the routed ECO
+from there. Every setup repair removes chained ``rebuffer*`` cells and
+repairs again, as in placement (``flow/repair.tcl``). For hold repair the
 delay cells are released and ``scan_en`` and ``test_mode`` are freed from
 case analysis, so that the shift paths into ``SCD`` get hold buffers too.
 
@@ -341,16 +383,23 @@ the ECO then routed them again at single width. ``scripts/trunk_current.tcl``
 checks every trunk's charging current on the final layout against the
 technology LEF's DC current density of a minimum-width wire.
 
-The design is then routed with the layer adjustments of placement (0.65 on
-Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5). Global routing must end
-without overflow, or the stage stops and leaves ``grt/congestion.rpt``. The
-design is repaired on global-route parasitics, ``repair_design`` and hold as
-after the tree, with incremental routing of what changed. Setup is not
+Placement reserves tracks with adjustments of 0.65 on Metal2, 0.5 on Metal3
+and 0.15 on Metal4 and Metal5. The global route itself uses 0.5 on Metal2
+and 0.4 on Metal3, because with placement's values the first route of the
+closure pass left 351 overflowed edges at the south pin edge of strip S3,
+where the macro pins leave a gcell one track or none. The router may end
+with a few overflowed edges, which the stage counts in
+``grt/congestion.rpt`` and detailed routing must clear. The design is
+repaired on global-route parasitics, ``repair_design`` and hold as after the
+tree, with incremental routing of what changed. Setup is not
 repaired here. It read -1.66 ns at this stage against -0.40 ns after the tree,
 and the repair had not finished its first pass after 10 minutes.
 Antenna repair comes last, so that timing repair cannot move its diodes
 (``sg13g2_antennanp``) off their pins. It may also hop a wire to a higher
-layer. ``check_antennas`` writes ``grt/antenna.rpt``. The SRAM LEFs carry
+layer. Each round routes the changed nets again and may leave overflow,
+because without that allowance the router spent its iterations on the
+overflow that the incremental routes had left, and the stage's antenna
+repair had not ended after an hour. ``check_antennas`` writes ``grt/antenna.rpt``. The SRAM LEFs carry
 antenna areas for their pins, so the nets into the macros are repaired like
 any other.
 

@@ -1,5 +1,6 @@
 # Clock tree edits after the tree builder: moved pins and leaves of our own
 source /opt/signoff/sdc.tcl
+source flow/strips.tcl
 
 proc centre {points} {
     set count [llength $points]
@@ -11,7 +12,23 @@ proc centre {points} {
 # Members {x y object} cut across the middle of their longer side until each
 # part has at most count members within span um (width plus height). Members
 # on one spot are halved by count instead.
+# Members on both sides of a macro strip are first cut along it, so that no
+# part's net has to go round the strip.
 proc split_by_place {members count span} {
+    set strip [separating_strip $members]
+    if {$strip ne ""} {
+        set middle [expr {([lindex $strip 0] + [lindex $strip 1]) / 2}]
+        set south {}
+        set north {}
+        foreach member $members {
+            if {[lindex $member 1] < $middle} {
+                lappend south $member
+            } else {
+                lappend north $member
+            }
+        }
+        return [concat [split_by_place $south $count $span] [split_by_place $north $count $span]]
+    }
     set xs [lmap member $members {lindex $member 0}]
     set ys [lmap member $members {lindex $member 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -32,6 +49,20 @@ proc split_by_place {members count span} {
     }
     return [concat [split_by_place [lrange $sorted 0 $cut-1] $count $span] \
                    [split_by_place [lrange $sorted $cut end] $count $span]]
+}
+
+# The strip that lies between the first member and any other with a detour
+# longer than STRIP_DETOUR_LIMIT, or ""
+proc separating_strip {members} {
+    set limit [expr {$::STRIP_DETOUR_LIMIT * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    lassign [lindex $members 0] x0 y0
+    foreach member [lrange $members 1 end] {
+        lassign $member x y
+        if {[strip_detour $x0 $y0 $x $y] > $limit} {
+            return [strip_between $x0 $y0 $x $y]
+        }
+    }
+    return ""
 }
 
 # Rising arrival of the clock at a pin, slow corner, ns
@@ -183,7 +214,10 @@ proc leaf_arrival {buffer} {
 # until one lands within CLOCK_LEAF_TOLERANCE.
 set ::leaf_delay 0.15
 set ::leaf_members {}
-proc build_leaf {name sinks location source target} {
+proc build_leaf {name sinks location source target {max_delays ""}} {
+    if {$max_delays eq ""} {
+        set max_delays $::CLOCK_LEAF_DELAYS
+    }
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::CLOCK_LEAF_BUFFER] clkbuf_$name]
     set net [odb::dbNet_create $block clknet_$name]
@@ -207,6 +241,9 @@ proc build_leaf {name sinks location source target} {
         set distance [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
         set estimate [expr {[slow_arrival [pin_name $driver]] + $::leaf_delay}]
         set penalty [expr {$distance > $reach ? 10.0 : 0.0}]
+        if {[crosses $driver {*}$location]} {
+            set penalty [expr {$penalty + 10.0}]
+        }
         lappend ranked [list [expr {abs($estimate - $target) + $penalty}] $driver]
     }
     if {![llength $ranked]} {
@@ -233,7 +270,7 @@ proc build_leaf {name sinks location source target} {
 
     # A branch that ends too early gets buffers in front of the leaf
     set delays 0
-    while {$arrival < $target - $::CLOCK_LEAF_TOLERANCE && $delays < $::CLOCK_LEAF_DELAYS} {
+    while {$arrival < $target - $::CLOCK_LEAF_TOLERANCE && $delays < $max_delays} {
         incr delays
         set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::CLOCK_LEAF_BUFFER] clkbuf_delay_${name}_$delays]
         set delay_net [odb::dbNet_create $block clknet_delay_${name}_$delays]
@@ -334,6 +371,8 @@ proc move_up {iterm target} {
         set upstream [slow_arrival $buffer/A]
         if {$upstream eq "" || abs($upstream - $target) >= abs($arrival - $target)} break
         if {[load_count $parent] >= $::CTS_CLUSTER_SIZE} break
+        set parent_driver [$parent getFirstOutput]
+        if {$parent_driver ne "NULL" && [crosses $parent_driver {*}[lrange [$iterm getAvgXY] 1 2]]} break
         if {[get_property [get_pins $buffer/A] slew_max] > $::MOVED_PIN_SLEW} break
         $iterm disconnect
         $iterm connect $parent
@@ -343,4 +382,247 @@ proc move_up {iterm target} {
     }
     puts [format "%s %.3f -> %.3f ns" $name $before $arrival]
     return $moves
+}
+
+# Whether a net from this output to a point must go round a strip
+proc crosses {driver x y} {
+    lassign [$driver getAvgXY] found xd yd
+    return [expr {[strip_detour $xd $yd $x $y] > $::STRIP_DETOUR_LIMIT * [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Instances below a clock pin's instance, through the clock nets it drives
+proc clock_descendants {inst} {
+    set found [dict create]
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set next {}
+        foreach member $queue {
+            set output [$member getFirstOutput]
+            if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+            foreach iterm [[$output getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set child [$iterm getInst]
+                if {![dict exists $found $child]} {
+                    dict set found $child 1
+                    lappend next $child
+                }
+            }
+        }
+        set queue $next
+    }
+    return $found
+}
+
+# Strip crossings left by the tree builder
+# The tree builder draws its nets straight across the strips, and the router
+# then takes them round the strip's end, up to 1.6 mm longer, so the tree's
+# balance on placement estimates does not hold after routing. Nets are taken
+# in order of their driver's arrival, and each load beyond a strip moves to
+# an output of its own branch on its side, with room for one more load,
+# within CLOCK_LEAF_REACH, whose arrival is nearest the load's present
+# estimate. The branch's balance on the estimates is then kept, and the
+# estimates hold after routing. A load with no such output is reported.
+proc fix_crossings {} {
+    set block [ord::get_db_block]
+    set reach [expr {$::CLOCK_LEAF_REACH * [$block getDbUnitsPerMicron]}]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+        set arrival [slow_arrival [pin_name [$net getFirstOutput]]]
+        if {$arrival ne ""} {
+            lappend nets [list $arrival $net]
+        }
+    }
+    set moved 0
+    set cornered 0
+    set emptied {}
+    foreach entry [lsort -real -index 0 $nets] {
+        set net [lindex $entry 1]
+        set driver [$net getFirstOutput]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [is_dummy [$iterm getInst]]} continue
+            if {[crosses $driver {*}[lrange [$iterm getAvgXY] 1 2]]} {
+                lappend loads $iterm
+            }
+        }
+        if {![llength $loads]} continue
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            set target [slow_arrival [pin_name $iterm]]
+            set below [clock_descendants [$iterm getInst]]
+            set best ""
+            foreach limit [list $reach [expr {2 * $reach}]] {
+                foreach candidate [branch_drivers [clock_source $iterm]] {
+                    set inst [$candidate getInst]
+                    if {$inst eq [$iterm getInst] || [dict exists $below $inst] || [crosses $candidate $x $y]} continue
+                    lassign [$candidate getAvgXY] found xc yc
+                    if {abs($xc - $x) + abs($yc - $y) > $limit} continue
+                    # An early output can be padded with delay buffers, a late one not
+                    set offset [expr {[slow_arrival [pin_name $candidate]] - $target}]
+                    set score [expr {$offset > $::CLOCK_LEAF_TOLERANCE ? 4 * $offset : abs($offset)}]
+                    if {$best eq "" || $score < [lindex $best 0]} {
+                        set best [list $score $candidate]
+                    }
+                }
+                if {$best ne ""} break
+            }
+            # The detour's own delay, as the wire's Elmore delay and the
+            # driver's charge of it, is what leaving the crossing costs
+            set length [expr {[strip_detour {*}[lrange [$driver getAvgXY] 1 2] $x $y] / double([$block getDbUnitsPerMicron])}]
+            set lost [expr {0.5 * $::CLOCK_WIRE_R * $::CLOCK_WIRE_C * $length * $length + $::CLOCK_DRIVER_R * $::CLOCK_WIRE_C * $length}]
+            if {$best ne ""} {
+                set offset [expr {[slow_arrival [pin_name [lindex $best 1]]] - $target}]
+                if {$offset > $lost} {
+                    set best ""
+                }
+            }
+            if {$best eq ""} {
+                set corner [corner_buffer $iterm [$driver getNet]]
+                puts [format "strip crossing: %s from %s (%.0f um round the strip, about %.3f ns) through %s at the strip's end" \
+                    [pin_name $iterm] [pin_name $driver] $length $lost [$corner getName]]
+                incr cornered
+                continue
+            }
+            set candidate [lindex $best 1]
+            lappend emptied $net
+            $iterm disconnect
+            $iterm connect [$candidate getNet]
+            incr moved
+            estimate_parasitics -placement
+            set delays [pad_load $iterm $target]
+            puts [format "strip crossing: %s from %s (%.0f um round the strip, about %.3f ns) to %s and %d delay buffers, %.3f ns for %.3f ns" \
+                [pin_name $iterm] [pin_name $driver] $length $lost [pin_name $candidate] $delays [slow_arrival [pin_name $iterm]] $target]
+        }
+        estimate_parasitics -placement
+    }
+    foreach net [lsort -unique $emptied] {
+        remove_unloaded $net
+    }
+    estimate_parasitics -placement
+    puts "strip crossings: $moved loads moved, $cornered through a buffer at the strip's end"
+}
+
+# A load with no driver on its side of the strip is fed through a buffer
+# beside the strip's end, where the route turns. The estimates then see the
+# wire's real length, and the buffer drives the second half of it.
+proc corner_buffer {iterm net} {
+    set block [ord::get_db_block]
+    incr ::corner_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::CTS_ROOT_BUFFER] clkbuf_corner_$::corner_count]
+    set corner_net [odb::dbNet_create $block clknet_corner_$::corner_count]
+    $corner_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer getFirstOutput] connect $corner_net
+    lassign [[$net getFirstOutput] getAvgXY] found xd yd
+    lassign [$iterm getAvgXY] found xl yl
+    $iterm disconnect
+    $iterm connect $corner_net
+    $buffer setLocation {*}[strip_corner $xd $yd $xl $yl]
+    $buffer setPlacementStatus PLACED
+    global_connect
+    estimate_parasitics -placement
+    return $buffer
+}
+set ::corner_count 0
+
+# Buffers in front of a clock pin that arrives early, beside its instance,
+# while each brings the arrival nearer the target
+proc pad_load {iterm target} {
+    set block [ord::get_db_block]
+    set location [[$iterm getInst] getLocation]
+    set arrival [slow_arrival [pin_name $iterm]]
+    set delays 0
+    while {$arrival < $target - $::CLOCK_LEAF_TOLERANCE && $delays < $::CLOCK_PAD_DELAYS} {
+        incr ::pad_count
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::CLOCK_LEAF_BUFFER] clkbuf_pad_$::pad_count]
+        set delay_net [odb::dbNet_create $block clknet_pad_$::pad_count]
+        $delay_net setSigType CLOCK
+        set input [$iterm getNet]
+        $iterm disconnect
+        [$delay findITerm A] connect $input
+        [$delay getFirstOutput] connect $delay_net
+        $iterm connect $delay_net
+        $delay setLocation {*}$location
+        $delay setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set later [slow_arrival [pin_name $iterm]]
+        if {abs($later - $target) >= abs($arrival - $target)} {
+            $iterm disconnect
+            $iterm connect $input
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delay_net
+            estimate_parasitics -placement
+            break
+        }
+        set arrival $later
+        incr delays
+    }
+    global_connect
+    return $delays
+}
+set ::pad_count 0
+
+# A copy of a clock gate at a place, its inputs on the gate's nets and its
+# output on a net of its own
+proc copy_gate {gate name location} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$name"]
+    set net [odb::dbNet_create $block clknet_gate_$name]
+    $net setSigType CLOCK
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    [$copy getFirstOutput] connect $net
+    $copy setLocation {*}$location
+    $copy setPlacementStatus PLACED
+    global_connect
+    return $copy
+}
+
+# A clock pin moved to the output of its branch that brings the leaf below
+# it nearest the target, tried on the timer for the best few, and padded
+# with delay buffers if it is still early
+proc hang_pin {iterm buffer target} {
+    set block [ord::get_db_block]
+    set reach [expr {$::CLOCK_LEAF_REACH * [$block getDbUnitsPerMicron]}]
+    estimate_parasitics -placement
+    set delta [expr {[lindex [leaf_arrival $buffer] 1] - [slow_arrival [pin_name $iterm]]}]
+    set below [clock_descendants [$iterm getInst]]
+    lassign [$iterm getAvgXY] found x y
+    set ranked {}
+    foreach driver [branch_drivers [clock_source $iterm]] {
+        if {[dict exists $below [$driver getInst]] || [crosses $driver $x $y]} continue
+        lassign [$driver getAvgXY] found xd yd
+        set penalty [expr {abs($xd - $x) + abs($yd - $y) > $reach ? 10.0 : 0.0}]
+        set estimate [expr {[slow_arrival [pin_name $driver]] + $delta}]
+        lappend ranked [list [expr {abs($estimate - $target) + $penalty}] $driver]
+    }
+    if {![llength $ranked]} {
+        error "[pin_name $iterm]: no driver with room on its branch"
+    }
+    set original [$iterm getNet]
+    set best ""
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 $::CLOCK_LEAF_TRIES-1] {
+        set driver [lindex $candidate 1]
+        $iterm disconnect
+        $iterm connect [$driver getNet]
+        estimate_parasitics -placement
+        set arrival [lindex [leaf_arrival $buffer] 1]
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+            set best [list $arrival $driver]
+        }
+    }
+    lassign $best arrival driver
+    $iterm disconnect
+    $iterm connect [$driver getNet]
+    remove_unloaded $original
+    estimate_parasitics -placement
+    set delta [expr {[lindex [leaf_arrival $buffer] 1] - [slow_arrival [pin_name $iterm]]}]
+    set delays [pad_load $iterm [expr {$target - $delta}]]
+    estimate_parasitics -placement
+    puts [format "%s: from %s and %d delay buffers, leaf %s %.3f ns for %.3f ns" [pin_name $iterm] \
+        [pin_name $driver] $delays [$buffer getName] [lindex [leaf_arrival $buffer] 1] $target]
 }

@@ -14,6 +14,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROU
 set_dont_use [concat $DONT_USE $REPAIR_DONT_USE]
 set_max_transition $MAX_TRANSITION [current_design]
 set block [ord::get_db_block]
+strip_setup
 
 # Clock gates beside their registers
 # The tree builder hangs every gate on the macro tree and builds a separate
@@ -34,7 +35,13 @@ foreach gate [$block getInsts] {
     }
     if {![llength $members]} continue
     set parts [list $members]
-    if {![string match $CLOCK_GATE_KEEP [$gate getName]]} {
+    set keep 0
+    foreach pattern $CLOCK_GATE_KEEP {
+        if {[string match $pattern [$gate getName]]} {
+            set keep 1
+        }
+    }
+    if {!$keep} {
         set parts [split_by_place $members $CLOCK_GATE_SINKS $CLOCK_GATE_SPAN]
     }
     $gate setLocation {*}[centre [lmap member [lindex $parts 0] {lrange $member 0 1}]]
@@ -150,6 +157,7 @@ global_connect
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+fix_crossings
 detailed_placement
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
@@ -189,7 +197,10 @@ puts "SRAM clock pins: $moves moves"
 # Every clk register behind an input or ahead of an output moves to a leaf of
 # port registers, at most 8 of one clock gate or of the free tree within
 # PORT_LEAF_SPAN, driven from the branch whose arrival brings the leaf nearest
-# the register mean.
+# the register mean. A gated leaf that even the gate's own output leaves late
+# gets a copy of the gate beside it, hung from the free tree where the leaf
+# then arrives nearest the mean: the input stage's gate, shared by its
+# registers across the front end, left its port leaves 0.28 to 0.30 ns late.
 set port_registers {}
 foreach pin [concat [get_fanout -from [get_ports {ddc_valid ddc_data[*] frame_start}] -endpoints_only -flat] \
                     [get_fanin -to [get_ports {llr_valid llr_data[*]}] -startpoints_only -flat]] {
@@ -208,9 +219,16 @@ set port_leaves {}
 dict for {source members} $groups {
     foreach part [split_by_place $members $CTS_CLUSTER_SIZE $PORT_LEAF_SPAN] {
         set name port_[llength $port_leaves]
-        build_leaf $name [lmap member $part {lindex $member 2}] \
-            [centre [lmap member $part {lrange $member 0 1}]] $source $register_mean
+        set location [centre [lmap member $part {lrange $member 0 1}]]
+        build_leaf $name [lmap member $part {lindex $member 2}] $location $source $register_mean
         lappend port_leaves $name
+        set buffer [$block findInst clkbuf_$name]
+        if {[string match *dbITerm* $source] && [lindex [leaf_arrival $buffer] 1] > $register_mean + $CLOCK_LEAF_TOLERANCE} {
+            set copy [copy_gate [$source getInst] ${name} $location]
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [[$copy getFirstOutput] getNet]
+            hang_pin [$copy findITerm CLK] $buffer $register_mean
+        }
     }
 }
 
@@ -232,16 +250,53 @@ lappend eco_leaves [eco_leaf eco_acs_east $clk_source [centre [lrange $acs $half
 set control_source [clock_source [[$block findInst $ECO_CONTROL_REGISTER] findITerm CLK]]
 lappend eco_leaves [eco_leaf eco_control $control_source [centre [flop_locations $control_source *]] $apb_mean]
 
+# Useful skew
+# Two paths that no placement closes take clock skew, each on leaves of its
+# own (run record Closure of the base revision, section Useful skew). The
+# ACS restart flops launch the worst path of each loop, and the paths into
+# them come from the window control with time to spare, so they clock
+# early. The LLR unit's alpha_word register takes the ACS's metric through
+# the relative-metric logic and feeds only the alpha macro's write port,
+# which has time to spare, so it clocks late.
+set skew_leaves {}
+foreach {pattern offset} $USEFUL_SKEW {
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        dict lappend groups [clock_source $clock_pin] [list {*}[$inst getLocation] $clock_pin]
+    }
+    if {![dict size $groups]} {
+        error "useful skew: no flop matches $pattern"
+    }
+    dict for {source members} $groups {
+        foreach part [split_by_place $members $CTS_CLUSTER_SIZE $PORT_LEAF_SPAN] {
+            set name skew_[llength $skew_leaves]
+            build_leaf $name [lmap member $part {lindex $member 2}] \
+                [centre [lmap member $part {lrange $member 0 1}]] $source \
+                [expr {$register_mean + $offset}] $CLOCK_PAD_DELAYS
+            lappend skew_leaves [list $name $offset]
+        }
+    }
+}
+
 detailed_placement
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
 set apb_mean [mean_clock_arrival apb_clk slow]
 set table [open $out/clock_leaves.rpt w]
-puts $table [format "%-22s %-8s %5s %12s %12s" leaf clock sinks "arrival (ns)" "offset (ns)"]
-foreach name [concat $eco_leaves $port_leaves] {
+puts $table [format "%-22s %-8s %5s %12s %12s" leaf clock sinks "arrival (ns)" "off target (ns)"]
+set skews [dict create]
+foreach entry $skew_leaves {
+    dict set skews [lindex $entry 0] [lindex $entry 1]
+}
+foreach name [concat $eco_leaves $port_leaves [dict keys $skews]] {
     set buffer [$block findInst clkbuf_$name]
     set clock [expr {[string match *apb* [clock_name $buffer]] ? "apb_clk" : "clk"}]
     set mean [expr {$clock eq "clk" ? $register_mean : $apb_mean}]
+    if {[dict exists $skews $name]} {
+        set mean [expr {$mean + [dict get $skews $name]}]
+    }
     lassign [leaf_arrival $buffer] sinks arrival
     puts $table [format "%-22s %-8s %5d %12.3f %+12.3f" clkbuf_$name $clock $sinks $arrival [expr {$arrival - $mean}]]
 }

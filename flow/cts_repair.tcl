@@ -20,14 +20,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair
-# Setup is repaired once more after hold, because legalizing the hold
-# buffers moves cells on critical paths.
+# A second setup repair after hold took about 20 minutes on the closure pass
+# and moved the worst slack by 0.02 ns. The routed ECO repairs setup on
+# extracted parasitics instead.
 repair_design
 detailed_placement
 repair_setup -placement
 repair_hold -placement
-detailed_placement
-repair_setup -placement
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

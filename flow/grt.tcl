@@ -74,8 +74,11 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 
 # Antennas
-# Diodes come last, so that timing repair cannot move them off their pins
-repair_antennas $DIODE_CELL -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_RATIO_MARGIN
+# Diodes come last, so that timing repair cannot move them off their pins.
+# Each round routes the changed nets again; without -allow_congestion the
+# router spent its iterations on the overflow that the incremental routes
+# had left, and the stage's antenna repair had not ended after an hour.
+repair_antennas $DIODE_CELL -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_RATIO_MARGIN -allow_congestion
 check_antennas -report_file $out/antenna.rpt
 check_placement -verbose
 global_connect

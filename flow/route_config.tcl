@@ -17,8 +17,27 @@ set CLOCK_GATE_CELLS sg13g2_*lgcp_*
 set CLOCK_GATE_SINKS 48
 set CLOCK_GATE_SPAN 600
 # The crossings check reads the config_cdc gates as the qualifiers of the
-# held buses, so they stay single
-set CLOCK_GATE_KEEP u_config_cdc.*
+# held buses, so they stay single. Each ACS's gate stays single too, so that
+# the restart flops and the metric register of one loop hang on one gated
+# tree: split by place, the copies hung on leaves 0.2 to 0.3 ns apart, and
+# the loop's capture came that much before its launch (run record Closure
+# of the base revision, section Clock strips).
+set CLOCK_GATE_KEEP {u_config_cdc.* u_trellis_engine.u_acs_*.u_step_gate.*}
+
+# Macro strips: a gap narrower than this (um) counts as closed, and a clock
+# net whose route must go round a strip by more than the limit (um) is cut
+# along the strip or given a driver on the far side (flow/strips.tcl).
+# A detour of 300 um costs a clock net about 0.03 ns (the wire's Elmore delay
+# and a buf_16's charge of it, with the platform's clock wire values below),
+# 1,600 um about 0.54 ns: a crossing load moves only where its new driver
+# comes nearer its arrival than the detour would leave it.
+set STRIP_GAP_OPEN 30
+set STRIP_DETOUR_LIMIT 300
+# Clock wire resistance (kohm/um) and capacitance (pF/um) of the platform,
+# and a buf_16's drive resistance (kohm), for that estimate
+set CLOCK_WIRE_R 2.48603E-03
+set CLOCK_WIRE_C 1.44812E-04
+set CLOCK_DRIVER_R 0.3
 
 # SRAM clock pins run ahead of the register leaves by this much (ns)
 set SRAM_CLOCK_PINS {A_CLK B_CLK}
@@ -34,6 +53,16 @@ set CLOCK_LEAF_REACH 300
 set CLOCK_LEAF_TRIES 3
 set CLOCK_LEAF_TOLERANCE 0.05
 set CLOCK_LEAF_DELAYS 4
+# Delay buffers at most in front of a clock pin moved off a strip crossing
+# or of a useful-skew leaf
+set CLOCK_PAD_DELAYS 8
+
+# Useful skew: flops by name and their leaves' offset from the register
+# mean (ns), with the reasons in flow/cts.tcl
+set USEFUL_SKEW {
+    u_trellis_engine.u_acs_*.g_current*.restart_reg -0.30
+    u_trellis_engine.u_llr_unit.alpha_word*_reg      0.80
+}
 set PORT_LEAF_SPAN 120
 set ECO_LEAF_SINKS 6
 set ECO_LEAF_RADIUS 150
