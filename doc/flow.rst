@@ -472,19 +472,32 @@ to nets that already exist. Gates left without a load are swept, and after
 repair the whole database is simulated again: any endpoint that differs
 from the new netlist stops the stage.
 
-New flops go on the reserved ECO leaves (``clkbuf_eco_*``) or, for gated
-flops, a leaf of their own gate with room, never above 8 sinks, and no clock
-buffer is made or moved. Each joins the nearest chain of its clock. Repair,
+Each new flop joins the leaf of its own clock branch with room that lies
+nearest its logic (the registers, macros and ports within six gates of its
+data input and output), within 600 um, never above 8 sinks. The reserved
+ECO leaves (``clkbuf_eco_*``) are candidates like any other, and no clock
+buffer is made or moved. Each new flop joins the scan link of its clock
+that adds the least wire, counting the base net that a cut would route
+again. Where the change enters the base, a load is rewired at the highest
+buffer whose loads all take the change, so the base's buffering and hold
+cells stay. Repair,
 routing of the changed nets, antenna repair and fill follow the routed ECO
 stage, and ``final.tcl`` and the GDS recipe are the base's.
 ``scripts/eco_count.py`` counts the cells added and the existing cells moved
 or resized against the base, and fails above 150 and 300.
 
-The stage has run end to end only on a routed scratch layout of commit
-0d308f6, not on a layout of this flow: 19 new flops and 82 gates of the
-patch, but 196 cells added in all, because the count includes 48 repair
-buffers, 12 hold delay cells and 35 antenna diodes. It therefore stops at its
-count. The database matched the new netlist at every endpoint, routing had
+On a routed scratch layout of commit 0d308f6 the first version of the
+stage added 196 cells: 19 new flops and 82 gates of the patch, 48 repair
+buffers, 12 hold delay cells and 35 antenna diodes. A new flop has no place
+in the database until it is legalized, and the leaf placement read it at the
+die's origin, so the flops that followed it onto an empty reserved leaf were
+placed in the die's corner, and their long wires took the buffers and most
+diodes. The reserved leaves also sent the matched filter's mark flops to the
+forward ACS. With the leaf choice above, the same layout took 128 cells (101
+of the patch, 6 buffers, 5 hold cells, 16 diodes) and 1 resized. Layer
+jumpers cannot replace the diodes on a routed database
+(``repair_antennas -jumper_only`` found the violations and changed no
+wire). The database matched the new netlist at every endpoint, routing had
 no violation, and the scan shift simulation passed on all eight chains.
 The equivalence of the ECO netlist to the patched RTL rests on sign-off's
 equiv check, which has not run.

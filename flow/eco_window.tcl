@@ -80,23 +80,11 @@ lassign [compare_netlists] changed added
 puts "netlists: [llength $changed] changed endpoints, [llength $added] new registers"
 
 # Clock leaves of the new flops
-# Each new flop joins the first reserved leaf listed for it that has room,
-# or else the nearest leaf of its own clock branch with room within
-# LEAF_REACH um. Only leaves of plain registers count, so the port leaves,
-# whose timing is skewed on purpose, take no new flop. The flops of the
-# forward ACS fill the west leaf first, which lies beside its restart flops
-# and the start values that the select feeds.
-set ECO_FLOP_LEAVES {
-    u_input_stage.in_mark_reg {clkbuf_eco_frame_start}
-    u_phase_rotator.r1_mark_reg {clkbuf_eco_frame_start}
-    u_phase_rotator.r2_mark_reg {clkbuf_eco_front_end}
-    u_sample_buffer.group_mark* {clkbuf_eco_front_end}
-    u_matched_filter.f1_mark_reg {clkbuf_eco_front_end}
-    u_matched_filter.f*_mark_reg {clkbuf_eco_acs_west clkbuf_eco_acs_east}
-    u_trellis_engine.* {clkbuf_eco_acs_west clkbuf_eco_acs_east}
-    u_config_cdc.cfg_window_start_reg {clkbuf_eco_config_cdc}
-    u_apb_regs.reg_window_start_reg {clkbuf_eco_control}
-}
+# Each new flop joins the leaf of its own clock branch with room that lies
+# nearest its logic, within LEAF_REACH um. The leaves built for the ECO are
+# candidates like any other, so a flop never goes to a far reserved leaf
+# while its logic lies elsewhere. Only leaves of plain registers count, so
+# the port leaves, whose timing is skewed on purpose, take no new flop.
 set LEAF_REACH 600
 
 proc leaf_sinks {net} {
@@ -109,14 +97,28 @@ proc leaf_sinks {net} {
     return $sinks
 }
 
+proc spot_of {inst} {
+    if {[dict exists $::eco_places $inst]} {
+        return [dict get $::eco_places $inst]
+    }
+    return [location $inst]
+}
+
+proc middle {points} {
+    return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+                 [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+}
+
+# A new flop has no place in the database until the legalization, so its
+# spot on the leaf is taken from the ECO's own places. Read from the
+# instance, it lay at the die's origin, and the flops that followed it onto
+# an empty leaf were placed in the corner of the die.
 proc leaf_place {net} {
-    set points [lmap iterm [leaf_sinks $net] {location [$iterm getInst]}]
+    set points [lmap iterm [leaf_sinks $net] {spot_of [$iterm getInst]}]
     if {![llength $points]} {
         return [location [[$net getFirstOutput] getInst]]
     }
-    set x [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]
-    set y [tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]
-    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    return [middle $points]
 }
 
 set leaves [dict create]
@@ -136,84 +138,111 @@ foreach net [$block getNets] {
     }
 }
 
-# Middle of the base registers within a few gates before a net of the new netlist
-proc cone_spot {net} {
-    set block [ord::get_db_block]
-    set points {}
-    set nets [list $net]
-    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
-        set next {}
-        foreach net $nets {
-            if {![info exists ::new_driver($net)]} continue
-            set inst [lindex $::new_driver($net) 0]
-            if {$inst eq "port"} continue
-            lassign $::new_cell($inst) master pins
-            if {[cell_kind $master] eq "logic"} {
-                foreach pin [dict keys $pins] {
-                    if {$pin ni [output_pins $master]} {
-                        lappend next [dict get $pins $pin]
-                    }
-                }
-            } elseif {[$block findInst $inst] ne "NULL"} {
-                set db_inst [$block findInst $inst]
-                lappend points [expr {[dict exists $::eco_places $db_inst] ? [dict get $::eco_places $db_inst] : [location $db_inst]}]
-            }
+# Logic of a new flop
+# The registers, macros and ports within a few gates before its data input
+# and after its output. A new flop counts once it has a place.
+array unset ::new_loads
+foreach name [array names ::new_cell] {
+    lassign $::new_cell($name) master pins
+    dict for {pin net} $pins {
+        if {$pin ni [output_pins $master]} {
+            lappend ::new_loads($net) [list $name $pin]
         }
-        set nets [lsort -unique $next]
     }
-    if {![llength $points]} {
-        return ""
-    }
-    return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
-                 [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
 }
 
-set leaf_table {}
-set anchors [dict create]
-foreach name $added {
-    lassign $::new_cell($name) master pins
-    set root [new_clock_root [dict get $pins CLK]]
-    set homes {}
-    foreach {pattern names} $ECO_FLOP_LEAVES {
-        if {[string match $pattern $name]} {
-            set homes $names
-            break
-        }
+foreach port [array names ::new_port] {
+    lassign $::new_port($port) direction net
+    if {$direction eq "OUTPUT"} {
+        set ::new_port_of($net) $port
     }
-    set target ""
-    foreach home $homes {
-        if {![dict exists $leaves $home]} {
-            error "reserved leaf $home is not in the database"
-        }
-        lassign [dict get $leaves $home] net leaf_root
-        if {$leaf_root ne $root} {
-            error "reserved leaf $home is clocked from $leaf_root, $name from $root"
-        }
-        if {[llength [leaf_sinks $net]] < $CTS_CLUSTER_SIZE} {
-            set target $home
-            break
-        }
-    }
+}
 
-    # Without a home with room, the nearest leaf of the same branch, from the
-    # registers that feed the flop's input or from the branch's own flops
-    if {$target eq ""} {
-        set spot [cone_spot [dict get $pins D]]
-        if {$spot eq "" && [llength $homes]} {
-            set spot [leaf_place [lindex [dict get $leaves [lindex $homes 0]] 0]]
-        } elseif {$spot eq ""} {
-            set points {}
-            dict for {leaf entry} $leaves {
-                if {[lindex $entry 1] eq $root} {
-                    lappend points [leaf_place [lindex $entry 0]]
+proc logic_points {name} {
+    set block [ord::get_db_block]
+    lassign $::new_cell($name) master pins
+    set points {}
+    foreach direction {in out} {
+        set nets [expr {$direction eq "in" ? [list [dict get $pins D]] : [list [dict get $pins Q]]}]
+        for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+            set cells {}
+            foreach net $nets {
+                if {$direction eq "in"} {
+                    if {[info exists ::new_driver($net)]} {
+                        lappend cells $::new_driver($net)
+                    }
+                } elseif {[info exists ::new_loads($net)]} {
+                    lappend cells {*}[lmap load $::new_loads($net) {expr {[lindex $load 1] in {SCD SCE} ? [continue] : $load}}]
+                }
+                if {$direction eq "out" && [info exists ::new_port_of($net)]} {
+                    lappend cells [list port $::new_port_of($net)]
                 }
             }
-            if {![llength $points]} {
-                error "no leaf of $root for $name"
+            set next {}
+            foreach cell [lsort -unique $cells] {
+                lassign $cell inst pin
+                if {$inst eq "port"} {
+                    set bterm [$block findBTerm $pin]
+                    if {$bterm ne "NULL"} {
+                        set box [$bterm getBBox]
+                        lappend points [list [$box xCenter] [$box yCenter]]
+                    }
+                    continue
+                }
+                lassign $::new_cell($inst) cell_master cell_pins
+                if {[cell_kind $cell_master] eq "logic"} {
+                    dict for {cell_pin net} $cell_pins {
+                        if {($direction eq "in") != ($cell_pin in [output_pins $cell_master])} {
+                            lappend next $net
+                        }
+                    }
+                    continue
+                }
+                set db_inst [$block findInst $inst]
+                if {$db_inst ne "NULL"} {
+                    lappend points [spot_of $db_inst]
+                }
             }
-            set spot [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
-                           [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+            set nets [lsort -unique $next]
         }
+    }
+    return $points
+}
+
+# Flops are taken in rounds. Each round places the flops whose logic has a
+# place, with the spots of the flops placed in earlier rounds, so that a mark
+# passed between new flops is laid out along its way. A flop whose logic
+# never gets a place goes to the middle of its branch's leaves.
+set leaf_table {}
+set anchors [dict create]
+set waiting $added
+while {[llength $waiting]} {
+    set ready {}
+    foreach name $waiting {
+        set points [logic_points $name]
+        if {[llength $points]} {
+            lappend ready $name [middle $points]
+        }
+    }
+    if {![llength $ready]} {
+        set name [lindex $waiting 0]
+        lassign $::new_cell($name) master pins
+        set root [new_clock_root [dict get $pins CLK]]
+        set points {}
+        dict for {leaf entry} $leaves {
+            if {[lindex $entry 1] eq $root} {
+                lappend points [leaf_place [lindex $entry 0]]
+            }
+        }
+        if {![llength $points]} {
+            error "no leaf of $root for $name"
+        }
+        set ready [list $name [middle $points]]
+    }
+
+    foreach {name spot} $ready {
+        lassign $::new_cell($name) master pins
+        set root [new_clock_root [dict get $pins CLK]]
         set best ""
         dict for {leaf entry} $leaves {
             lassign $entry net leaf_root
@@ -225,27 +254,29 @@ foreach name $added {
             }
         }
         if {$best eq "" || [lindex $best 0] > $LEAF_REACH * $dbu} {
-            error "no leaf with room for $name on $root"
+            error "no leaf with room for $name on $root within $LEAF_REACH um"
         }
         set target [lindex $best 1]
-    }
 
-    # The flop, on its leaf from the start
-    set ::new_register($name) 1
-    set net [lindex [dict get $leaves $target] 0]
-    set place [leaf_place $net]
-    set inst [create_inst $master $name $place]
-    [$inst findITerm CLK] connect $net
-    foreach pin [output_pins $master] {
-        if {![dict exists $pins $pin]} continue
-        set q [create_net [dict get $pins $pin]]
-        [$inst findITerm $pin] connect $q
-        add_db_net $q [net_value new [dict get $pins $pin]]
-        set ::net_map([dict get $pins $pin]) $q
+        # The flop, on its leaf from the start
+        set ::new_register($name) 1
+        set net [lindex [dict get $leaves $target] 0]
+        set place [leaf_place $net]
+        set inst [create_inst $master $name $place]
+        [$inst findITerm CLK] connect $net
+        foreach pin [output_pins $master] {
+            if {![dict exists $pins $pin]} continue
+            set q [create_net [dict get $pins $pin]]
+            [$inst findITerm $pin] connect $q
+            add_db_net $q [net_value new [dict get $pins $pin]]
+            set ::net_map([dict get $pins $pin]) $q
+        }
+        dict set anchors $inst $place
+        lappend leaf_table [list $name $target [llength [leaf_sinks $net]] [expr {[lindex $best 0] / double($dbu)}]]
+        set waiting [lsearch -all -inline -not -exact $waiting $name]
     }
-    dict set anchors $inst $place
-    lappend leaf_table [list $name $target [llength [leaf_sinks $net]]]
 }
+set leaf_table [lsort -index 0 $leaf_table]
 
 # Patch
 # Changes enter the base logic at the substituted nets, the new flops get
@@ -438,7 +469,20 @@ for {set chain 0} {$chain <= $SCAN_CORE_CHAINS} {incr chain} {
 # Cheapest link of one chain for a flop, never the one from the scan input,
 # whose port would need a hold cell. A neighbour on another clock leaf costs
 # LEAF_PENALTY um more, because the skew between leaves takes a hold cell.
+# A link also costs the span of each base net that it routes again, the net
+# that takes the new scan input and the net that loses the next one. A scan
+# input cut off a long functional net had that net routed again, and its new
+# route took antenna diodes.
 set LEAF_PENALTY 150
+proc reroute_span {net} {
+    set name [$net getName]
+    if {![dict exists $::connections $name] || [dict get $::connections $name] ne [net_pins $net]} {
+        return 0
+    }
+    set box [$net getTermBBox]
+    return [expr {[$box dx] + [$box dy]}]
+}
+
 proc best_link {chain inst} {
     lassign [location $inst] x y
     set leaf [[$inst findITerm CLK] getNet]
@@ -448,7 +492,11 @@ proc best_link {chain inst} {
         lassign $link net from to scan_pin
         set wire [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1]) + abs($x - [lindex $to 0]) + abs($y - [lindex $to 1])
                         - abs([lindex $from 0] - [lindex $to 0]) - abs([lindex $from 1] - [lindex $to 1])}]
-        set cost $wire
+        set cost [expr {$wire + [reroute_span $net]}]
+        set cut [[chain_head $scan_pin] getNet]
+        if {$cut ne $net} {
+            set cost [expr {$cost + [reroute_span $cut]}]
+        }
         set previous [$net getFirstOutput]
         if {$previous eq "NULL" || [[$previous getInst] findITerm CLK] eq "NULL" || [[[$previous getInst] findITerm CLK] getNet] ne $leaf} {
             set cost [expr {$cost + $::LEAF_PENALTY * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -688,11 +736,11 @@ puts $report "nets routed again        $rerouted"
 puts $report "antenna nets, rerouted   $antenna_nets"
 puts $report "antenna nets, all        $antenna_all"
 puts $report ""
-puts $report [format "%-44s %-26s %s" flop leaf sinks]
+puts $report [format "%-44s %-34s %5s %10s" flop leaf sinks "logic (um)"]
 foreach row $leaf_table {
-    lassign $row name leaf sinks
+    lassign $row name leaf sinks distance
     set net [[[$block findInst $leaf] getFirstOutput] getNet]
-    puts $report [format "%-44s %-26s %d" $name $leaf [load_count $net]]
+    puts $report [format "%-44s %-34s %5d %10.1f" $name $leaf [load_count $net] $distance]
 }
 puts $report ""
 puts $report [format "%-44s %5s %8s %10s" flop chain position "wire (um)"]
@@ -710,6 +758,19 @@ foreach substitution $substitutions {
     puts $report "  [lindex $::new_cell([lindex $::new_driver($net) 0]) 0] for [dict keys $roots]"
 }
 puts $report "removed [llength $::eco_removed]: $::eco_removed"
+puts $report ""
+puts $report "diodes"
+set diodes [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $DIODE_CELL || [dict exists $placed [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        dict incr diodes [[$iterm getNet] getName]
+    }
+}
+dict for {name count} $diodes {
+    puts $report [format "  %-44s %d%s" $name $count [expr {[dict exists $rerouted_nets $name] ? "" : ", a net the ECO did not change"}]]
+}
 close $report
 puts [exec cat $out/eco_window.rpt]
 

@@ -690,12 +690,57 @@ proc apply_substitutions {substitutions cone} {
                 set ::db_driver($root) [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
             } else {
                 add_db_net $output $value
+                set keys [dict create]
                 foreach load $inside {
-                    reconnect $load $output
+                    dict set keys [pin_key $load] 1
+                }
+                foreach head [lindex [inside_heads [$block findNet $root] $keys] 0] {
+                    reconnect $head $output
+                    if {[string match *dbBTerm* $head] || ![is_buffer [[[$head getInst] getMaster] getName]]} continue
+                    foreach member [lindex [db_tree [[[[$head getInst] getFirstOutput] getNet] getName]] 1] {
+                        unindex [$member getName]
+                        set ::db_value([$member getName]) $value
+                        lappend ::db_by_value([value_key $value]) [$member getName]
+                    }
                 }
             }
         }
     }
+}
+
+# Pins at which the loads inside move. A buffer or delay cell whose loads
+# all lie inside moves with them, so that they keep the base's buffering and
+# hold delay. Moved one by one, the loads of a buffered net fell on the small
+# new gate, and repair buffered them again.
+proc inside_heads {net keys} {
+    set heads {}
+    set complete 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set output [$inst getFirstOutput]
+        if {[is_buffer [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+            lassign [inside_heads [$output getNet] $keys] below whole
+            if {$whole} {
+                lappend heads $iterm
+            } else {
+                lappend heads {*}$below
+                set complete 0
+            }
+        } elseif {[dict exists $keys [pin_key $iterm]]} {
+            lappend heads $iterm
+        } else {
+            set complete 0
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[dict exists $keys [pin_key $bterm]]} {
+            lappend heads $bterm
+        } else {
+            set complete 0
+        }
+    }
+    return [list $heads $complete]
 }
 
 # Cone copy
@@ -822,7 +867,10 @@ proc tie_net {value place} {
 }
 
 # Database net for a net of the new netlist: an equal database net, its
-# complement through an inverter, or a copy of the driving gate
+# complement through an inverter, or a copy of the driving gate. An equal
+# net is chosen again for each place and not kept, so that loads far apart
+# take the branches of a buffered tree nearest to them. Kept, the resets of
+# all new flops of one clock hung on the branch nearest the first of them.
 proc db_net_for {net place} {
     if {[info exists ::net_map($net)]} {
         return $::net_map($net)
@@ -830,10 +878,11 @@ proc db_net_for {net place} {
     set value [net_value new $net]
     set key [value_key $value]
     set inverse [value_key [expr {$value ^ $::sim_mask}]]
+    if {$value != 0 && $value != $::sim_mask && [info exists ::db_by_value($key)] && [llength $::db_by_value($key)]} {
+        return [nearest_net $::db_by_value($key) $place $::CTS_CLUSTER_SIZE]
+    }
     if {$value == 0 || $value == $::sim_mask} {
         set db_net [tie_net $value $place]
-    } elseif {[info exists ::db_by_value($key)] && [llength $::db_by_value($key)]} {
-        set db_net [nearest_net $::db_by_value($key) $place $::CTS_CLUSTER_SIZE]
     } elseif {[info exists ::db_by_value($inverse)] && [llength $::db_by_value($inverse)]} {
         set source [nearest_net $::db_by_value($inverse) $place $::CTS_CLUSTER_SIZE]
         set inst [create_inst $::ECO_INVERTER [new_name cell] $place]
