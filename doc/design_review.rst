@@ -156,7 +156,10 @@ turned into a directed test and run on the design as it then stood.
        ``frame_start``, beside the ``clk`` side of ``config_cdc`` and around
        the forward ACS, and an ``apb_clk`` leaf of at most 6 sinks in the
        control register. They are held to the port-register skew window and
-       passed by a chain.
+       passed by a chain. The ECO stage puts each new flop on the leaf of its
+       own branch with room nearest its logic, the reserved leaves among
+       them, because reserved leaves far from a flop's logic cost the first
+       ECO runs long wires and their buffers and diodes.
      - The clock tree of the second full pass (run record Second full pass,
        ``scripts/clock_groups.tcl``): leaves of 6 flops beside
        ``frame_start``, beside ``config_cdc`` and in the front-end band,
@@ -230,6 +233,21 @@ turned into a directed test and run on the design as it then stood.
      - ``scripts/trunk_current.tcl`` on the final layout, in ``make
        signoff-base``. It has run on a routed scratch layout of the frozen
        netlist only; this pass's layout has not reached it yet.
+   * - C2
+     - No wire crosses a macro strip north to south, but the tree builder
+       and the estimates before global routing draw clock nets straight
+       across. On the closure pass's tree 12 clock nets crossed a strip, up
+       to 1,655 um round its end, and the far leaf of
+       ``clkbuf_3_6_0_clk_root`` took 0.43 ns at global routing against
+       0.10 ns for its near leaf, which broke hold by 0.67 ns.
+     - high
+     - The tree stage cuts gate copies and leaves along a strip, and moves
+       every clock load more than 300 um round a strip to an output of its
+       branch on its side, or feeds it through a buffer at the strip's end
+       (Implementation Flow, section Clock tree).
+     - Run record Clock strips and the run of record: hold at the fast
+       corner on the new tree read -0.561 ns on placement estimates and
+       -0.566 ns at global routing, before repair.
    * - E1
      - The window-start revision had to settle where requests meet: a mark
        off a window's first step, two marks in a window, a mark in a gap or

@@ -32,6 +32,10 @@ closure, spread ACS             placement        -0.620   -23.750   not run     
 closure, placement              placement        -0.734   -31.679   not run       n/a      not run   1,361,450 *     3fa2a1d, carry-save ACS, groups, see its record
 closure, tree                   clock tree       -0.916   -48.127   -0.009        n/a      not run   1,423,372 *     94fa6f8, tree saved and repaired apart
 closure, first grt              global route     n/a      n/a       n/a           351      not run   n/a             df9083e, stopped by overflow at the S3 pin edge
+strips, tree                    clock tree       -0.725   -32.540   +0.031        n/a      not run   1,425,219 *     c226b67, no clock net across a strip
+strips, grt                     global route     -1.127   -66.067   +0.038        12       not run   1,434,534 *     c226b67, see its record
+strips, routed                  detailed route   -1.118   -41.578   -0.060        n/a      0         1,434,605 *     OpenRCX extraction before the ECO
+strips B, grt                   global route     -2.153   -137.444  +0.039        0        not run   n/a             c226b67 less the restart flops' skew
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports

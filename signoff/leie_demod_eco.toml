@@ -16,7 +16,7 @@ start = "build/leie_demod/final/leie_demod.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1"]
 except = ["*in_mark_reg", "*r1_mark_reg", "*r2_mark_reg", "*group_mark*", "*f1_mark_reg", "*f2_mark_reg", "*f3_mark_reg", "*f4_mark_reg", "*window_flag*", "*forward_start_select_reg", "*cfg_window_start_reg", "*reg_window_start_reg", "*held_config[93]*"]
-reason = "the revision's 19 new flops join reserved clock leaves, so the tree's sinks change while its cells and places do not"
+reason = "the revision's 19 new flops join existing clock leaves, so the tree's sinks change while its cells and places do not"
 
 # The sheet's disturbance limits; moved and resized together are held to 300
 # by scripts/eco_count.py

@@ -20,29 +20,31 @@ keep-out in the northeast corner.*
 
 ## Status
 
-The design is **not signed off**, and neither revision has a sign-off run
-of its layout from this pass. RTL freeze was declared at commit afecb98 and
-fixed the outline, 1,916.16 by 1,277.64 um (2.448 mm2). After freeze the ACS
-was changed to a carry-save compare (commit b34d86a), because the sign-off
-report of the second full pass put the backward ACS loop 2.919 ns short; it
-is proved equal to the frozen ACS by `scripts/acs_equivalence.sh`.
+The design is **not signed off**. RTL freeze was declared at commit afecb98
+and fixed the outline, 1,916.16 by 1,277.64 um (2.448 mm2). After freeze the
+ACS was changed to a carry-save compare (commit b34d86a), because the
+sign-off report of the second full pass put the backward ACS loop 2.919 ns
+short; it is proved equal to the frozen ACS by `scripts/acs_equivalence.sh`.
 
-The last whole sign-off run is the one on the layout of the second full pass
-(commit 1f7de1e, RTL of afecb98), which ended `SIGNOFF OPEN` with 25 checks
-passed. The flow has changed since in the ways that its misses called for:
-wire capacitance calibrated against global routing, each ACS drawn together
-with its loop cone, capture flops at their SRAM pins, buffers on every port,
-a routed ECO that repairs hold to 0.10 ns, and clock trunks at single width.
-The layout of this pass (commits 066c818 to 152567a for its stages)
-reached global routing in this session; its figures below come from the run
-record "Closure of the base revision", and detailed routing, the final
-layout and sign-off were not reached. The window-start revision (the functional ECO) has its
-specification, model, RTL and testbench patches, and its function checks
-pass (bench, coverage, mutants on the patched RTL, in CI). Its database ECO
-stage (`make eco-window`) ran end to end only on a routed scratch layout of
-an earlier commit, where it added 196 cells against the limit of 150 and so
-stops at its own count; it has not run on a layout of this flow, the
-revision has no sign-off run, and release 1.0 is not made.
+The last whole sign-off run is still the one on the layout of the second
+full pass (commit 1f7de1e, RTL of afecb98), which ended `SIGNOFF OPEN` with
+25 checks passed. This pass (layout of commit c226b67 on the placed
+database of commit 3fa2a1d) rebuilt the clock tree so that no clock net
+crosses a macro strip, kept each ACS on one clock gate, gave the port
+registers leaves within the 3% window and the LLR unit's `alpha_word`
+register 0.8 ns of useful skew. It reached detailed routing with no
+violation: setup -1.118 ns and hold -0.060 ns on extracted parasitics
+before the routed ECO, against -2.667 ns and -0.379 ns on the second full
+pass (run record "Clock strips and the run of record"). The routed ECO,
+the final layout and sign-off of this pass are described there as far as
+they ran.
+
+The window-start revision (the functional ECO) has its specification,
+model, RTL and testbench patches, and its function checks pass (bench,
+coverage, mutants on the patched RTL, in CI). Its database ECO stage
+(`make eco-window`) now adds 128 cells (limit 150) and resizes 1 on a routed
+scratch layout of an earlier commit; it has not run on a layout of this
+flow, the revision has no sign-off run, and release 1.0 is not made.
 Open items stand in `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run or check | State |
@@ -56,16 +58,16 @@ Open items stand in `signoff/pending` with their figures.
 | Logic cells | about 31,000 | 36,081 with the carry-save ACS (30,562 at freeze) | synthesis, `synth/cell_count.rpt` | recorded |
 | Utilization at RTL freeze | 52% | 52.1% at freeze; 54.2% at synthesis with the carry-save ACS; 60% after the tree | `make check-floorplan` | met at synthesis |
 | Outline | 1.5:1, long side east-west, die at most 2,448,200 um2 | 1,916.16 x 1,277.64 um die (2,448,160 um2), 1.500:1 | `make check-floorplan` | met |
-| Core clock setup, slow corner | slack 0 or more | -2.919 ns at sign-off on the second pass (backward ACS loop); this pass at global routing, before repair: backward loop +0.035 ns, acquisition -0.005, forward -0.958, `alpha_word` -0.849, worst -3.400 ns in the matched filter (clock leaves across strip S3) | sign-off slack; run record "Closure of the base revision" | open |
-| Hold, every corner | slack 0 or more | -0.003 ns fast on the second pass; this pass -0.009 ns after the tree, -0.670 ns at global routing (same leaves) | sign-off slack | open |
-| Port-register window | 3% of the period (0.214 ns) | port leaves of the input stage's gated branch 0.28 to 0.30 ns late (this pass, after the tree) | `scripts/clock_groups.tcl` | open |
+| Core clock setup, slow corner | slack 0 or more | -2.919 ns at sign-off on the second pass (backward ACS loop); this pass -1.127 ns at global routing and -1.118 ns routed with OpenRCX before the routed ECO (a clock-gating check into a sample-buffer gate) | sign-off slack; run record "Clock strips and the run of record" | open |
+| Hold, every corner | slack 0 or more | -0.003 ns fast on the second pass; this pass +0.038 ns at global routing and -0.060 ns routed before the routed ECO, which repairs to 0.10 ns | sign-off slack | open |
+| Port-register window | 3% of the period (0.214 ns) | worst +0.180 ns slow, -0.181 ns fast after the tree of this pass (placement parasitics) | `scripts/clock_groups.tcl` | met after the tree, not yet on the final layout |
 | Clock-pin slew | 150 ps at typical | 189 ps on 2 flops on the second pass | sign-off clocks | open |
 | Clock trunks | current within the LEF's density | 0.03 mA against 0.40 mA on a routed scratch layout of the frozen netlist | `scripts/trunk_current.tcl` | not yet run on this pass |
 | Slew, capacitance, ports | Liberty and SDC limits, a buffer at every port | second pass: 2 SRAM `A_DIN` slews, 7 `B_DOUT` loads, 23 unbuffered ports; this pass buffers every port and keeps capture flops within 32 um of their pins | sign-off electrical; `make check-floorplan` | open |
 | Static IR drop | 3% per rail | 0.05% on VDD and on VSS (second pass) | sign-off ir | met on the second pass |
 | DRC, LVS, antennas, routing | clean | clean on the second pass | sign-off drc, lvs, antenna, routing | met on the second pass |
 | Keep-out, pin edges, scan chains | as specified | met on this pass's placement (CI) | `make check-floorplan`, scan shift simulation | met |
-| ECO revision | sign-off at the same targets, equivalence to its RTL, at most 150 cells added and 300 moved or resized | function checks pass; on a scratch layout 196 cells added (19 flops, 82 gates, 48 buffers, 12 hold cells, 35 diodes), 8 resized; no sign-off run | `make eco-function`, `make eco-window` (`scripts/eco_count.py`) | open |
+| ECO revision | sign-off at the same targets, equivalence to its RTL, at most 150 cells added and 300 moved or resized | function checks pass; on a routed scratch layout of 0d308f6, 128 cells added (19 flops, 82 gates, 6 buffers, 5 hold cells, 16 diodes) and 1 resized; not run on this pass's layout; no sign-off run | `make eco-function`, `make eco-window` (`scripts/eco_count.py`) | open |
 | Power (workload) | recorded | 110.2 mW (second pass) | sign-off power | recorded |
 
 ## Tools
