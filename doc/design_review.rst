@@ -141,8 +141,11 @@ turned into a directed test and run on the design as it then stood.
        equal to the frozen one. The floorplan check reports each loop's box
        and placed slack. The run record Closure of the base revision gives
        the loops at placement, after the tree and at global routing
-       (backward +0.035 ns, acquisition -0.005 ns, forward -0.958 ns); no
-       sign-off run on that layout yet, so the finding stays open. Earlier: the
+       (backward +0.035 ns, acquisition -0.005 ns, forward -0.958 ns). With
+       each ACS on one clock gate, the loops read -0.006, -0.124 and
+       -0.245 ns after the repaired tree of the next pass (run record Clock
+       strips and the run of record). No sign-off run on either layout, so
+       the finding stays open. Earlier: the
        placement groups of the first flow diverged (GPL-0307), and the
        spread backward ACS of the second full pass missed setup at sign-off
        (run record Second full pass).

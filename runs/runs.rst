@@ -36,6 +36,7 @@ strips, tree                    clock tree       -0.725   -32.540   +0.031      
 strips, grt                     global route     -1.127   -66.067   +0.038        12       not run   1,434,534 *     c226b67, see its record
 strips, routed                  detailed route   -1.118   -41.578   -0.060        n/a      0         1,434,605 *     OpenRCX extraction before the ECO
 strips B, grt                   global route     -2.153   -137.444  +0.039        0        not run   n/a             c226b67 less the restart flops' skew
+strips, routed (sign-off)       sign-off         -1.470   -64.78    -0.050        n/a      0         703,220         c226b67, before the ECO, scratch configuration, FAIL
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports

@@ -41,7 +41,7 @@ def main(arguments):
     reference_label, reference = stages[-1]
     labels = [label for label, _ in stages]
     width = max(len(key[1]) for key in keys)
-    columns = [width, 9] + [max(10, len(label) + 2) for label in labels]
+    columns = [width, 9] + [max(13, len(label) + 2) for label in labels]
     rule = " ".join("=" * column for column in columns)
     print(rule)
     print(" ".join(title.ljust(column) for title, column in zip(["Endpoint", "Group"] + labels, columns)))

@@ -13,10 +13,10 @@ LLR reorder buffer).
 
 ![Routed design](runs/leie_demod_route.png)
 
-*Routed design after the routed ECO, RTL of commit afecb98 on the frozen
-outline (run record "Second full pass"), the last routed layout: the front
-end in the west band, the four macro strips with their channels, the
-keep-out in the northeast corner.*
+*Routed design of the clock-strip pass before the routed ECO (clock tree of
+commit c226b67 on the placed database of commit 3fa2a1d; run record "Clock
+strips and the run of record"): the front end in the west band, the four
+macro strips with their channels, the keep-out in the northeast corner.*
 
 ## Status
 
@@ -26,18 +26,22 @@ ACS was changed to a carry-save compare (commit b34d86a), because the
 sign-off report of the second full pass put the backward ACS loop 2.919 ns
 short; it is proved equal to the frozen ACS by `scripts/acs_equivalence.sh`.
 
-The last whole sign-off run is still the one on the layout of the second
-full pass (commit 1f7de1e, RTL of afecb98), which ended `SIGNOFF OPEN` with
+The last sign-off run on a final layout (after its routed ECO) is still
+the one of the second full pass (commit 1f7de1e, RTL of afecb98), which ended `SIGNOFF OPEN` with
 25 checks passed. This pass (layout of commit c226b67 on the placed
 database of commit 3fa2a1d) rebuilt the clock tree so that no clock net
 crosses a macro strip, kept each ACS on one clock gate, gave the port
 registers leaves within the 3% window and the LLR unit's `alpha_word`
 register 0.8 ns of useful skew. It reached detailed routing with no
-violation: setup -1.118 ns and hold -0.060 ns on extracted parasitics
-before the routed ECO, against -2.667 ns and -0.379 ns on the second full
-pass (run record "Clock strips and the run of record"). The routed ECO,
-the final layout and sign-off of this pass are described there as far as
-they ran.
+violation. The routed ECO did not finish routing in the session, so a
+sign-off run was made on the routed database before the ECO, with a copy of
+the configuration that names that layout. It ended `SIGNOFF FAIL` (26
+passed; failed: clocks, only on its stale pending row, and record, a scratch
+run; open: slack, electrical) with setup -1.470 ns and hold -0.050 ns, and
+DRC, LVS, antennas and IR drop clean. It is not the run of record, which
+must be `make signoff` from a clean checkout of the final layout and has not
+been made. The figures below of this pass come from that run and the run
+record "Clock strips and the run of record", on commit c226b67's scripts.
 
 The window-start revision (the functional ECO) has its specification,
 model, RTL and testbench patches, and its function checks pass (bench,
@@ -50,25 +54,25 @@ Open items stand in `signoff/pending` with their figures.
 | Target | Specification | Measured | Run or check | State |
 |---|---|---|---|---|
 | Throughput | 2.0 symbols per clock | 2.0 | testbench `test=workload` (`bench_symbols_per_clock`), in CI | met |
-| Testbench | every run passes on RTL and netlists | 12 of 12 runs on RTL (both revisions, in CI); gatesim 24 of 24 on the second pass | sign-off bench, gatesim | met |
+| Testbench | every run passes on RTL and netlists | 12 of 12 runs on RTL (both revisions, in CI); gatesim 24 of 24 on this pass's routed layout before the ECO | sign-off bench, gatesim | met |
 | Coverage | 90% lines and branches | 35 of 35 items (both revisions) | sign-off coverage, in CI | met |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (2 survivors, see the Testbench document) | sign-off mutants, in CI | met |
-| Equivalence | final netlist equals synthesis and RTL | 6 of 6 on the second pass; ACS proof of the carry-save form | sign-off equiv, rtl; `make acs-equivalence` | met on the second pass |
+| Equivalence | final netlist equals synthesis and RTL | 6 of 6 on this pass's routed layout before the ECO; ACS proof of the carry-save form | sign-off equiv, rtl; `make acs-equivalence` | met before the ECO |
 | Phase loop | 11 cycles at most | 10 cycles | `make loop-cycles` | met |
 | Logic cells | about 31,000 | 36,081 with the carry-save ACS (30,562 at freeze) | synthesis, `synth/cell_count.rpt` | recorded |
 | Utilization at RTL freeze | 52% | 52.1% at freeze; 54.2% at synthesis with the carry-save ACS; 60% after the tree | `make check-floorplan` | met at synthesis |
 | Outline | 1.5:1, long side east-west, die at most 2,448,200 um2 | 1,916.16 x 1,277.64 um die (2,448,160 um2), 1.500:1 | `make check-floorplan` | met |
-| Core clock setup, slow corner | slack 0 or more | -2.919 ns at sign-off on the second pass (backward ACS loop); this pass -1.127 ns at global routing and -1.118 ns routed with OpenRCX before the routed ECO (a clock-gating check into a sample-buffer gate) | sign-off slack; run record "Clock strips and the run of record" | open |
-| Hold, every corner | slack 0 or more | -0.003 ns fast on the second pass; this pass +0.038 ns at global routing and -0.060 ns routed before the routed ECO, which repairs to 0.10 ns | sign-off slack | open |
-| Port-register window | 3% of the period (0.214 ns) | worst +0.180 ns slow, -0.181 ns fast after the tree of this pass (placement parasitics) | `scripts/clock_groups.tcl` | met after the tree, not yet on the final layout |
-| Clock-pin slew | 150 ps at typical | 189 ps on 2 flops on the second pass | sign-off clocks | open |
+| Core clock setup, slow corner | slack 0 or more | -1.470 ns at sign-off on this pass's routed layout before the routed ECO (147 endpoints; ACS loops -0.851 forward, -0.229 backward, +0.221 acquisition); -2.919 ns on the second pass after its ECO | sign-off slack (scratch configuration); run record "Clock strips and the run of record" | open |
+| Hold, every corner | slack 0 or more | -0.050 ns fast, 5 endpoints, at sign-off on this pass's routed layout before the routed ECO, which repairs to 0.10 ns; -0.003 ns on the second pass after its ECO | sign-off slack (scratch configuration) | open |
+| Port-register window | 3% of the period (0.214 ns) | worst +0.180 ns slow, -0.181 ns fast on this pass's routed layout (placement parasitics); sign-off's clocks check passes there; the script's extracted mode disagrees and fails | `scripts/clock_groups.tcl`, sign-off clocks | open (own script) |
+| Clock-pin slew | 150 ps at typical | passes at sign-off on this pass's routed layout before the ECO (189 ps on 2 flops on the second pass) | sign-off clocks (scratch configuration) | met before the ECO |
 | Clock trunks | current within the LEF's density | 0.03 mA against 0.40 mA on a routed scratch layout of the frozen netlist | `scripts/trunk_current.tcl` | not yet run on this pass |
-| Slew, capacitance, ports | Liberty and SDC limits, a buffer at every port | second pass: 2 SRAM `A_DIN` slews, 7 `B_DOUT` loads, 23 unbuffered ports; this pass buffers every port and keeps capture flops within 32 um of their pins | sign-off electrical; `make check-floorplan` | open |
-| Static IR drop | 3% per rail | 0.05% on VDD and on VSS (second pass) | sign-off ir | met on the second pass |
-| DRC, LVS, antennas, routing | clean | clean on the second pass | sign-off drc, lvs, antenna, routing | met on the second pass |
+| Slew, capacitance, ports | Liberty and SDC limits, a buffer at every port | this pass before the routed ECO: load, fanout and port buffers pass; slew over on 43 pins at the slow corner (clock-gate test-enable pins up to 3.675 ns, SRAM `A_DIN` 0.714 ns at typical) | sign-off electrical (scratch configuration) | open |
+| Static IR drop | 3% per rail | 0.06% on VDD and on VSS (this pass, before the ECO) | sign-off ir (scratch configuration) | met before the ECO |
+| DRC, LVS, antennas, routing | clean | clean on this pass's routed layout before the ECO | sign-off drc, lvs, antenna, routing (scratch configuration) | met before the ECO |
 | Keep-out, pin edges, scan chains | as specified | met on this pass's placement (CI) | `make check-floorplan`, scan shift simulation | met |
 | ECO revision | sign-off at the same targets, equivalence to its RTL, at most 150 cells added and 300 moved or resized | function checks pass; on a routed scratch layout of 0d308f6, 128 cells added (19 flops, 82 gates, 6 buffers, 5 hold cells, 16 diodes) and 1 resized; not run on this pass's layout; no sign-off run | `make eco-function`, `make eco-window` (`scripts/eco_count.py`) | open |
-| Power (workload) | recorded | 110.2 mW (second pass) | sign-off power | recorded |
+| Power (workload) | recorded | 118.45 mW (this pass, before the ECO) | sign-off power (scratch configuration) | recorded |
 
 ## Tools
 
@@ -92,7 +96,7 @@ checks of both revisions (`signoff run signoff/leie_demod.toml --only
 lock,design,bench,coverage,mutants`, and design, bench, coverage and mutants
 of `signoff/leie_demod_eco.toml` on the patched sources), the flow through
 placement with the early sign-off run and the floorplan check, and the scan
-shift simulation. A clean clone took 32 minutes on a loaded 15-core machine.
+shift simulation. A clean clone of commit 7370692 took 27 minutes on a 15-core machine.
 
 ## Building
 
