@@ -204,8 +204,8 @@ Sign-off of the routed layout before the routed ECO
 
 The routed ECO's detailed route converged slowly: it began with 17,252
 violations (most of them Metal2 shorts around the 361 cells that repair had
-added among locked ones) and stood at 3,916 after four iterations of 10 to
-20 minutes each. To judge the layout in the session, ``flow/final.tcl`` and
+added among locked ones) and stood at 2,402 after six iterations of 10 to
+20 minutes each, when it was stopped. To judge the layout in the session, ``flow/final.tcl`` and
 the GDS recipe were run on the routed database before the ECO into a
 folder of their own, and ``signoff run`` on a copy of
 ``signoff/leie_demod.toml`` whose ``[files]`` name that database and GDS.
@@ -254,7 +254,7 @@ That mode is not explained yet and stays listed.
 What was not run
 ----------------
 
-The routed ECO had not finished when the session's work was landed, so the
+The routed ECO was stopped before it finished routing, so the
 final layout, its GDS, the own checks on it, ``make signoff`` from a clean
 checkout (the run of record), the hand-off views and the window-start
 revision's database ECO on this layout were not run. The trunk current

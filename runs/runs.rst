@@ -37,6 +37,7 @@ strips, grt                     global route     -1.127   -66.067   +0.038      
 strips, routed                  detailed route   -1.118   -41.578   -0.060        n/a      0         1,434,605 *     OpenRCX extraction before the ECO
 strips B, grt                   global route     -2.153   -137.444  +0.039        0        not run   n/a             c226b67 less the restart flops' skew
 strips, routed (sign-off)       sign-off         -1.470   -64.78    -0.050        n/a      0         703,220         c226b67, before the ECO, scratch configuration, FAIL
+strips, routed ECO              ECO routing      n/a      n/a       n/a           n/a      2,402     n/a             c226b67, stopped after six router iterations
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports
