@@ -78,11 +78,11 @@ $(BUILD)/route/inputs.sha: $(GRT) FORCE
 
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ROUTE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/common.tcl flow/extract.tcl flow/eco.tcl constraints/func.sdc "=$(THREADS)"
+	@$(STAMP) $@ $(ROUTE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/common.tcl flow/extract.tcl flow/rc_corners.tcl flow/strips.tcl flow/clock_leaves.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/eco.tcl constraints/func.sdc "=$(THREADS)"
 
 $(BUILD)/final/inputs.sha: $(ECO) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ECO) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/common.tcl flow/final.tcl constraints/func.sdc
+	@$(STAMP) $@ $(ECO) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/common.tcl flow/rc_corners.tcl flow/final.tcl constraints/func.sdc
 
 $(SYNTH): $(BUILD)/synth/inputs.sha
 	DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" STAGE_DIR=$(@D) \
@@ -225,7 +225,7 @@ signoff-base: layout
 	$(call own_check,acs_equivalence,sh scripts/acs_equivalence.sh)
 	$(call own_check,scan_shift,python3 scripts/scan_shift.py --db $(FINAL))
 	$(call own_check,floorplan,openroad -python -exit -no_splash scripts/check_floorplan.py $(FINAL))
-	$(call own_check,clock_groups,DB=$(FINAL) openroad -exit -no_init -threads $(THREADS) scripts/clock_groups.tcl)
+	$(call own_check,clock_groups,DB=$(FINAL) PARASITICS=extract SPEF=$(BUILD)/final/$(TOP).spef OUT=$(BUILD)/clock_groups openroad -exit -no_init -threads $(THREADS) scripts/clock_groups.tcl)
 	$(call own_check,trunk_current,DB=$(FINAL) SPEF=$(BUILD)/final/$(TOP).spef DESIGN_TOP=$(TOP) STAGE_DIR=build THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) scripts/trunk_current.tcl)
 	$(call own_check,signoff_base,signoff run $(SIGNOFF_CONFIG) --record)
 	@cat $(OWN_CHECKS)

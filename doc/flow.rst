@@ -425,15 +425,43 @@ Extraction rewrites the wires it measures, and the detailed router then
 rejects them (``DRT-1010 Unsupported non-orthogonal wire``). So
 ``flow/extract.tcl`` first extracts the routed database with the platform's
 OpenRCX rules in a session of its own and writes ``eco/before.spef``, and
-never writes the database back. ``flow/eco.tcl`` then reads the routed
-database and that SPEF and works in this order:
+never writes the database back.
+
+Sign-off extracts with the same rules, and writes the same parasitics for
+each corner with the capacitance unit scaled: ``*C_UNIT 1.12 PF`` at the
+slow corner and ``0.88 PF`` at the fast one. ``flow/rc_corners.tcl`` writes
+the same two scaled copies (``eco/before_slow.spef``,
+``eco/before_fast.spef``) and reads each on its corner, in the ECO, in the
+final stage and in the window-start ECO; the hand-off SPEF of each corner
+carries its scale too. With the nominal SPEF on both corners the flow had
+read the ACS loop paths 5 to 10% faster than sign-off, and the clock-strip
+pass's routed ECO repaired setup to +0.003 ns on figures that sign-off read
+about 0.35 ns worse. On the scaled copies the flow reads the same routed
+layout 0.16 ns worse than sign-off on its worst path (-1.630 against
+-1.470 ns): sign-off's data arrival on that path is 0.19 ns earlier.
+
+``flow/eco.tcl`` reads the routed database and both copies and works in
+this order:
 
 1. Timing and electrical reports before the ECO (``eco/timing_before.rpt``,
    ``eco/drv_before.rpt``).
 2. Fill removed, incremental global routing opened.
-3. ``repair_design`` with 10% slew and load margins, ``repair_timing
-   -setup``, then ``repair_timing -hold`` to 0.10 ns (``ECO_HOLD_MARGIN``).
-   The routed ECO of the second full pass repaired to the flow's 0.04 ns,
+3. Useful skew (``flow/eco_skew.tcl``). The forward branch metric's 32
+   sample registers (``u_bm_fwd.z*``) launch the worst setup paths of the
+   routed layout, the branch sums into ``gamma`` (-1.63 ns), while their own
+   inputs from the forward ring's read ports have 1.22 ns or more to spare.
+   A gated branch starts at its clock gate, and that gate sits behind the
+   delay buffers that balance its branch, so no leaf of the tree stage can
+   clock them earlier. Each group of at most 8 of them by place gets a copy
+   of its clock gate, clocked from the output of the free tree whose
+   arrival plus a gate and a leaf (0.45 ns) comes nearest 0.80 ns before
+   the group's present mean, within 300 um and on the same side of every
+   macro strip, and a leaf buffer of its own.
+4. ``repair_design`` with 10% slew and load margins, ``repair_timing
+   -setup`` to a margin of 0.05 ns, then ``repair_timing -hold`` to 0.10 ns
+   (``ECO_HOLD_MARGIN``). The setup margin covers the new nets, which the
+   repair sees without wires, and the second detailed route below. The
+   routed ECO of the second full pass repaired hold to the flow's 0.04 ns,
    and sign-off's extraction then read one shift path at -0.003 ns, so
    0.10 ns leaves about 0.06 ns for the difference between our extraction
    and sign-off's. Hold repair can leave a few endpoints (RSZ-0064). Each
@@ -443,12 +471,17 @@ database and that SPEF and works in this order:
    hold, ``scan_en`` and ``test_mode`` are freed so that the shift paths
    into SCD are repaired, and paths from the two ports themselves are set
    false, because sign-off holds them constant in both modes.
-4. Every existing cell that was neither added nor resized is locked while
+5. Every existing cell that was neither added nor resized is locked while
    the new ones are legalized, so the cells around them do not move.
-5. Each net whose pins changed, or whose cells moved or were resized, loses
-   its wires. Incremental global routing closes, and the detailed router
-   routes those nets again next to the unchanged wiring.
-6. Antenna repair and routing, one iteration a round, then fill.
+6. Each net whose pins changed, or whose cells moved or were resized, loses
+   its wires, and incremental global routing closes with new guides for
+   them. Every other net then loses its wires too (``flow/eco_route.tcl``),
+   and the detailed router routes the whole block again along the guides.
+   With only the changed nets unrouted, the router met the kept wires
+   around each new cell: the clock-strip pass's ECO began at 17,252
+   violations, mostly Metal2 and Metal3 shorts, and still had 2,402 after
+   six iterations of about 15 minutes.
+7. Antenna repair and routing, one iteration a round, then fill.
 
 The stage stops if the router leaves a violation. Its timing after the ECO
 is the final stage's extracted timing.
@@ -480,9 +513,12 @@ buffer is made or moved. Each new flop joins the scan link of its clock
 that adds the least wire, counting the base net that a cut would route
 again. Where the change enters the base, a load is rewired at the highest
 buffer whose loads all take the change, so the base's buffering and hold
-cells stay. Repair,
-routing of the changed nets, antenna repair and fill follow the routed ECO
-stage, and ``final.tcl`` and the GDS recipe are the base's.
+cells stay. Repair on
+the corner-scaled parasitics, routing of the whole block along the new
+guides, antenna repair and fill follow the routed ECO stage, and
+``final.tcl`` and the GDS recipe are the base's. Each step of
+``flow/eco_window.mk`` reruns when the digest of its inputs changes, as the
+base's stages do, so a clean checkout reuses a build folder that it finds.
 ``scripts/eco_count.py`` counts the cells added and the existing cells moved
 or resized against the base, and fails above 150 and 300.
 
@@ -608,6 +644,14 @@ SRAM clock pins        ``A_CLK`` and ``B_CLK`` of the eight macros
 clk port registers     registers on a path from or to a ``clk`` data port
 apb_clk port registers registers on a path from or to an APB port
 ====================== ===========================================================
+
+With ``PARASITICS=extract`` it reads a routed layout's own extraction,
+written in a session of its own (``SPEF``, the final stage's
+``final/leie_demod.spef``), on each corner with sign-off's capacitance scale
+(``flow/rc_corners.tcl``); ``make signoff-base`` runs it so on the final
+layout. An earlier version extracted inside the script's session, after the
+constraints, and read the clock arrivals 1.1 ns below sign-off's on the
+same layout.
 
 The script exits with 1 when a port register lies more than 3% of its clock's
 period from that clock's mean register arrival at either corner, and with 2

@@ -19,7 +19,8 @@ set_max_transition $MAX_TRANSITION [current_design]
 set block [ord::get_db_block]
 
 # Extracted timing before the ECO, from a session of its own
-read_spef $::env(SPEF)
+source flow/rc_corners.tcl
+read_corner_spefs $::env(SPEF) $out
 report_stage $out
 file rename -force $out/timing.rpt $out/timing_before.rpt
 file rename -force $out/drv.rpt $out/drv_before.rpt
@@ -72,13 +73,30 @@ foreach net [$block getNets] {
 }
 puts "trunk rule taken off $unruled nets"
 
+# Useful skew
+# The forward branch metric's sample registers launch the worst setup paths
+# of the routed layout (u_bm_fwd.z0b_q into gamma, -1.63 ns at the slow
+# corner on the layout of the clock-strip pass), while their own inputs from
+# the forward ring's read ports have 1.22 ns or more to spare there. They
+# take early leaves of their own, 0.80 ns ahead of their present arrival,
+# which leaves them at least 0.4 ns. Each gets a copy of its clock gate
+# clocked from the free tree (flow/eco_skew.tcl).
+source flow/clock_leaves.tcl
+source flow/eco_skew.tcl
+strip_setup
+early_leaves u_trellis_engine.u_bm_fwd.z*_reg 0.80
+
+# The setup repair reads extracted parasitics, and the whole block is routed
+# again after it along the same guides. The margin covers that second route's
+# changes and the new cells' nets, which the repair sees only as estimates.
+set setup_margin 0.05
 # The margins keep the SRAM pins' own limits at the slow corner after routing
 set slew_margin 10
 set cap_margin 10
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # Hold, with scan_en and test_mode free so that shift paths into SCD are
 # repaired too. The ports themselves are held constant in both modes, so
@@ -154,6 +172,8 @@ puts "eco: $added cells added, $changed_cells moved or resized, $rerouted nets t
 global_route -end_incremental
 
 # Routing
+source flow/eco_route.tcl
+unroute_all_nets
 set route_args [list -output_drc $out/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 # On routed wires the antenna repair takes one iteration a round (GRT-0121).

@@ -19,47 +19,79 @@ ECO_LEFS := $(ECO_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(ECO_KIT)/sg13g2_stdc
 ECO_GDS_IN := $(ECO_KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(ECO_MACROS),$(ECO_KIT)/sg13g2_sram/gds/$(macro).gds)
 ECO_EMPTY_CELLS := RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr)
 
-.PHONY: eco-window
+.PHONY: eco-window FORCE
+FORCE:
 
 eco-window: $(ECO_DIR)/final/$(ECO_TOP).gds
 	openroad -python -exit -no_splash scripts/eco_count.py $(ECO_BASE_DB) $(ECO_DIR)/final/$(ECO_TOP).odb \
 	    --report $(ECO_DIR)/eco_count.rpt
 
+# Each step reruns when the digest of its inputs changes, never on dates
+# alone, so that a clean checkout reuses a build folder that it finds. The
+# digests name files by their paths from the project's root (ECO_OUT, not
+# ECO_DIR), which are the same in every checkout.
+ECO_STAMP := python3 $(ECO_SOURCE)/flow/stamp.py
+ECO_COPIED := $(shell cd $(ECO_SOURCE) && find rtl tb tests/cases model -type f 2>/dev/null | LC_ALL=C sort) design.json
+ECO_CONFIG := flow/config.tcl flow/route_config.tcl flow/common.tcl flow/reports.tcl
+
 # Patched sources, copied from the source tree
-$(ECO_DIR)/src/design.json: $(ECO_PATCHES) $(ECO_SOURCE)/design.json $(wildcard $(ECO_SOURCE)/rtl/*)
+$(ECO_DIR)/src.sha: FORCE
+	@mkdir -p $(@D)
+	@cd $(ECO_SOURCE) && $(ECO_STAMP) $@ $(ECO_COPIED) scripts/eco_source.py $(ECO_PATCHES)
+
+$(ECO_DIR)/src/design.json: $(ECO_DIR)/src.sha
 	cd $(ECO_SOURCE) && python3 scripts/eco_source.py $(ECO_DIR)/src $(abspath $(ECO_PATCHES))
 
-# Synthesis with the source tree's own recipe
-$(ECO_DIR)/synth/$(ECO_TOP).v: $(ECO_DIR)/src/design.json
+# Synthesis with the source tree's own recipe, on the patched RTL files
+$(ECO_DIR)/synth/inputs.sha: $(ECO_DIR)/src/design.json FORCE
+	@mkdir -p $(@D)
+	@cd $(ECO_SOURCE) && $(ECO_STAMP) $@ $$(python3 flow/design_json.py $< files) \
+	    flow/config.tcl flow/synth.tcl flow/abc_delay.script "=$$(python3 flow/design_json.py $< inc)"
+
+$(ECO_DIR)/synth/$(ECO_TOP).v: $(ECO_DIR)/synth/inputs.sha
 	@mkdir -p $(@D)
 	cd $(ECO_SOURCE) && DESIGN_TOP=$(ECO_TOP) STAGE_DIR=$(@D) \
-	    RTL_FILES="$$(python3 flow/design_json.py $< files)" RTL_INC="$$(python3 flow/design_json.py $< inc)" \
+	    RTL_FILES="$$(python3 flow/design_json.py $(ECO_DIR)/src/design.json files)" \
+	    RTL_INC="$$(python3 flow/design_json.py $(ECO_DIR)/src/design.json inc)" \
 	    yosys -q -l $(@D)/synth.log -c flow/synth.tcl
 	@cat $(@D)/cell_count.rpt
 
 # Scan flops, as at the floorplan, and the connections for the patch
-$(ECO_DIR)/netlist/connections.tcl: $(ECO_DIR)/synth/$(ECO_TOP).v flow/eco_window_netlist.tcl
+$(ECO_DIR)/netlist/inputs.sha: $(ECO_DIR)/synth/$(ECO_TOP).v FORCE
 	@mkdir -p $(@D)
-	DESIGN_TOP=$(ECO_TOP) STAGE_DIR=$(@D) INPUT=$< \
+	@$(ECO_STAMP) $@ $(ECO_OUT)/synth/$(ECO_TOP).v $(ECO_CONFIG) flow/eco_window_netlist.tcl "=$(THREADS)"
+
+$(ECO_DIR)/netlist/connections.tcl: $(ECO_DIR)/netlist/inputs.sha
+	DESIGN_TOP=$(ECO_TOP) STAGE_DIR=$(@D) INPUT=$(ECO_DIR)/synth/$(ECO_TOP).v \
 	    $(ECO_SESSION) -log $(@D)/netlist.log flow/eco_window_netlist.tcl || (rm -f $@; false)
 
 # Parasitics of the base, from a session of their own
-$(ECO_DIR)/eco/before.spef: $(ECO_BASE_DB)
+$(ECO_DIR)/eco/spef.sha: $(ECO_BASE_DB) FORCE
 	@mkdir -p $(@D)
+	@$(ECO_STAMP) $@ $(ECO_BASE_DB) $(ECO_CONFIG) flow/extract.tcl
+
+$(ECO_DIR)/eco/before.spef: $(ECO_DIR)/eco/spef.sha
 	DESIGN_TOP=$(ECO_TOP) STAGE_DIR=$(@D) INPUT=$(ECO_BASE_DB) SPEF=$@ \
 	    $(ECO_SESSION) -log $(@D)/extract.log flow/extract.tcl || (rm -f $@; false)
 
-$(ECO_DIR)/eco/$(ECO_TOP).odb: $(ECO_BASE_DB) $(ECO_DIR)/eco/before.spef $(ECO_DIR)/netlist/connections.tcl \
-    flow/eco_window.tcl flow/eco_window_patch.tcl
+$(ECO_DIR)/eco/inputs.sha: $(ECO_BASE_DB) $(ECO_DIR)/eco/before.spef $(ECO_DIR)/netlist/connections.tcl FORCE
+	@mkdir -p $(@D)
+	@$(ECO_STAMP) $@ $(ECO_BASE_DB) $(ECO_OUT)/eco/before.spef $(ECO_OUT)/netlist/connections.tcl $(ECO_CONFIG) \
+	    flow/eco_window.tcl flow/eco_window_patch.tcl flow/eco_route.tcl flow/rc_corners.tcl constraints/func.sdc "=$(THREADS)"
+
+$(ECO_DIR)/eco/$(ECO_TOP).odb: $(ECO_DIR)/eco/inputs.sha
 	DESIGN_TOP=$(ECO_TOP) STAGE_DIR=$(@D) INPUT=$(ECO_BASE_DB) SDC=constraints/func.sdc SPEF=$(@D)/before.spef \
 	    NETLIST=$(ECO_DIR)/netlist/connections.tcl \
 	    $(ECO_SESSION) -log $(@D)/eco.log flow/eco_window.tcl || (rm -f $@; false)
 
-$(ECO_DIR)/final/$(ECO_TOP).odb: $(ECO_DIR)/eco/$(ECO_TOP).odb
+$(ECO_DIR)/final/inputs.sha: $(ECO_DIR)/eco/$(ECO_TOP).odb FORCE
 	@mkdir -p $(@D)
-	DESIGN_TOP=$(ECO_TOP) STAGE_DIR=$(@D) INPUT=$< SDC=constraints/func.sdc QT_QPA_PLATFORM=offscreen \
+	@$(ECO_STAMP) $@ $(ECO_OUT)/eco/$(ECO_TOP).odb $(ECO_CONFIG) flow/rc_corners.tcl flow/final.tcl constraints/func.sdc
+
+$(ECO_DIR)/final/$(ECO_TOP).odb: $(ECO_DIR)/final/inputs.sha
+	DESIGN_TOP=$(ECO_TOP) STAGE_DIR=$(@D) INPUT=$(ECO_DIR)/eco/$(ECO_TOP).odb SDC=constraints/func.sdc QT_QPA_PLATFORM=offscreen \
 	    $(ECO_SESSION) -log $(@D)/final.log flow/final.tcl || (rm -f $@; false)
-	cp $(<D)/$(ECO_TOP).v $(@D)/$(ECO_TOP).v
+	cp $(ECO_DIR)/eco/$(ECO_TOP).v $(@D)/$(ECO_TOP).v
 
 # GDS as the layout rule makes it, with the technology file beside the DEF
 $(ECO_DIR)/final/$(ECO_TOP).gds: $(ECO_DIR)/final/$(ECO_TOP).odb

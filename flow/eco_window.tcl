@@ -20,7 +20,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Extracted timing before the ECO, from a session of its own
-read_spef $::env(SPEF)
+source flow/rc_corners.tcl
+read_corner_spefs $::env(SPEF) $out
 report_stage $out
 file rename -force $out/timing.rpt $out/timing_before.rpt
 file rename -force $out/drv.rpt $out/drv_before.rpt
@@ -597,7 +598,7 @@ puts "repair: [llength $touched_nets] changed nets, [dict size $free] cells free
 # parasitics again, the clock nets included, so that hold repair sees the
 # real skew
 estimate_parasitics -placement
-read_spef $::env(SPEF)
+read_corner_spefs $::env(SPEF) $out
 # The margins keep the SRAM pins' own limits at the slow corner after routing
 set slew_margin 10
 set cap_margin 10
@@ -684,6 +685,8 @@ foreach net [$block getNets] {
 global_route -end_incremental
 
 # Routing
+source flow/eco_route.tcl
+unroute_all_nets
 # Antenna violations are counted on the nets routed again. The base may keep
 # a few of its own, which another round of repair does not remove, and each
 # round costs a full detailed route. On routed wires the antenna repair takes

@@ -19,5 +19,6 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 write_spef $out/$top.spef
-read_spef $out/$top.spef
+source flow/rc_corners.tcl
+read_corner_spefs $out/$top.spef $out
 report_stage $out

@@ -32,7 +32,7 @@ views: $(VIEWS_OUT)/views.txt
 $(VIEWS_STAMP): $(VIEWS_DB) $(VIEWS_GDS) FORCE
 	@mkdir -p $(@D)
 	@python3 flow/stamp.py $@ $(VIEWS_DB) $(VIEWS_GDS) constraints/func.sdc constraints/shift.sdc \
-	    flow/config.tcl flow/common.tcl $(wildcard flow/views_*.tcl) flow/views.mk "=$(TOP)"
+	    flow/config.tcl flow/common.tcl flow/rc_corners.tcl $(wildcard flow/views_*.tcl) flow/views.mk "=$(TOP)"
 
 # Layout
 $(VIEWS_OUT)/$(TOP).gds: $(VIEWS_STAMP)

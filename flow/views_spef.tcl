@@ -36,5 +36,9 @@ if {$model_count != 1} {
 # extraction rewrites the wires it measures. The database is never written.
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $rules
-write_spef $::env(SPEF)
+source flow/rc_corners.tcl
+set nominal [file rootname $::env(SPEF)].nominal
+write_spef $nominal
+write_corner_spef $nominal $corner $::env(SPEF)
+file delete $nominal
 puts "views_spef: $corner, $routed routed signal nets extracted"

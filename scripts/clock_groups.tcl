@@ -45,7 +45,17 @@ switch $parasitics {
         estimate_parasitics -global_routing
     }
     extract {
-        extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+        # The layout's own extraction, written by a session of its own (the
+        # final stage's SPEF), read on each corner with its capacitance scale.
+        # Extracted in this session after the constraints, the clock arrivals
+        # read 1.1 ns below sign-off's on the same layout.
+        if {![info exists ::env(SPEF)] || ![file exists $::env(SPEF)]} {
+            fail 2 "PARASITICS=extract needs the layout's SPEF, set SPEF"
+        }
+        source flow/rc_corners.tcl
+        set scaled_dir [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/clock_groups"}]
+        file mkdir $scaled_dir
+        read_corner_spefs $::env(SPEF) $scaled_dir
     }
     default { fail 2 "PARASITICS must be placement, global or extract" }
 }

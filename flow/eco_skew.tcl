@@ -1,0 +1,93 @@
+# Useful skew in the routed ECO: gated flops clocked early
+# A gated branch starts at its clock gate, so a leaf of the tree stage can
+# clock a gated flop late but never earlier than the gate (the ACS restart
+# leaves of the tree stage ended 0.61 ns late for that reason). Flops that
+# must launch early get copies of their own gate, clocked from the free tree
+# ahead of the delay buffers that balance the gate's branch, one copy and one
+# leaf buffer for each group of at most CTS_CLUSTER_SIZE flops.
+#
+# early_leaves pattern offset: the flops that match the pattern, grouped by
+# their gate and by place, get leaves whose arrival is their present mean
+# less offset (ns), as near as the free tree's outputs allow. The arrivals
+# are read on the parasitics loaded when it is called.
+set ::early_stage_delay 0.45
+proc early_leaves {pattern offset} {
+    set block [ord::get_db_block]
+    set reach [expr {$::CLOCK_LEAF_REACH * [$block getDbUnitsPerMicron]}]
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} continue
+        set pin [$inst findITerm CLK]
+        set source [clock_source $pin]
+        if {[string match *dbNet* $source]} {
+            error "early leaves: [$inst getName] is not behind a clock gate"
+        }
+        set gate [[$source getInst] getName]
+        # Copies of one gate share its enable and clock, so the flops of all
+        # copies form one group under the first gate of that name
+        regsub {_copy_.*$} $gate "" gate
+        dict lappend groups $gate [list {*}[$inst getLocation] $pin [slow_arrival [pin_name $pin]]]
+    }
+    if {![dict size $groups]} {
+        error "early leaves: no flop matches $pattern"
+    }
+    set root [[$block findBTerm clk] getNet]
+    set built {}
+    dict for {gate_name members} $groups {
+        set gate [$block findInst $gate_name]
+        if {$gate eq "NULL"} {
+            error "early leaves: no gate $gate_name"
+        }
+        foreach part [split_by_place $members $::CTS_CLUSTER_SIZE $::PORT_LEAF_SPAN] {
+            set name early_[llength $built]
+            set location [centre [lmap member $part {lrange $member 0 1}]]
+            set mean [expr {[tcl::mathop::+ {*}[lmap member $part {lindex $member 3}]] / [llength $part]}]
+            set target [expr {$mean - $offset}]
+
+            # The gate's copy, its clock from the free tree's output whose
+            # arrival plus a gate and a leaf comes nearest the target
+            set copy [copy_gate $gate $name $location]
+            set clock_pin [$copy findITerm CLK]
+            set best ""
+            foreach driver [branch_drivers $root] {
+                lassign [$driver getAvgXY] found xd yd
+                if {abs($xd - [lindex $location 0]) + abs($yd - [lindex $location 1]) > $reach} continue
+                if {[crosses $driver {*}$location]} continue
+                set error [expr {abs([slow_arrival [pin_name $driver]] + $::early_stage_delay - $target)}]
+                if {$best eq "" || $error < [lindex $best 0]} {
+                    set best [list $error $driver]
+                }
+            }
+            if {$best eq ""} {
+                error "early leaves: no free-tree output with room within reach of $name"
+            }
+            set driver [lindex $best 1]
+            $clock_pin disconnect
+            $clock_pin connect [$driver getNet]
+
+            # Its leaf buffer, and the flops moved onto it
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::CLOCK_LEAF_BUFFER] clkbuf_$name]
+            set net [odb::dbNet_create $block clknet_$name]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [[$copy getFirstOutput] getNet]
+            [$buffer getFirstOutput] connect $net
+            $buffer setLocation {*}$location
+            $buffer setPlacementStatus PLACED
+            global_connect
+            set emptied {}
+            foreach member $part {
+                set pin [lindex $member 2]
+                lappend emptied [$pin getNet]
+                $pin disconnect
+                $pin connect $net
+            }
+            foreach old [lsort -unique $emptied] {
+                remove_unloaded $old
+            }
+            puts [format "early leaf %s: %d flops of %s, mean %.3f ns, target %.3f ns, gate clocked from %s at %.3f ns" \
+                $name [llength $part] $gate_name $mean $target [pin_name $driver] [slow_arrival [pin_name $driver]]]
+            lappend built $name
+        }
+    }
+    return $built
+}
