@@ -514,8 +514,9 @@ that adds the least wire, counting the base net that a cut would route
 again. Where the change enters the base, a load is rewired at the highest
 buffer whose loads all take the change, so the base's buffering and hold
 cells stay. Repair on
-the corner-scaled parasitics, routing of the whole block along the new
-guides, antenna repair and fill follow the routed ECO stage, and
+the corner-scaled parasitics, routing of the changed nets next to the kept
+wiring (the patch is small enough for that, unlike the base's routed ECO),
+antenna repair and fill follow the routed ECO stage, and
 ``final.tcl`` and the GDS recipe are the base's. Each step of
 ``flow/eco_window.mk`` reruns when the digest of its inputs changes, as the
 base's stages do, so a clean checkout reuses a build folder that it finds.

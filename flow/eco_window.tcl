@@ -685,8 +685,10 @@ foreach net [$block getNets] {
 global_route -end_incremental
 
 # Routing
-source flow/eco_route.tcl
-unroute_all_nets
+# Only the changed nets are routed again: with a patch of about a hundred
+# cells the router met few kept wires (no violation on the scratch layout of
+# 0d308f6), where the base's routed ECO of several hundred cells needs the
+# whole block routed again (flow/eco_route.tcl).
 # Antenna violations are counted on the nets routed again. The base may keep
 # a few of its own, which another round of repair does not remove, and each
 # round costs a full detailed route. On routed wires the antenna repair takes
