@@ -251,6 +251,36 @@ turned into a directed test and run on the design as it then stood.
      - Run record Clock strips and the run of record: hold at the fast
        corner on the new tree read -0.561 ns on placement estimates and
        -0.566 ns at global routing, before repair.
+   * - C3
+     - Sign-off scales the extracted capacitance of its slow corner by 1.12
+       and of its fast corner by 0.88 (the ``*C_UNIT`` of its SPEF files).
+       The flow read one nominal SPEF on both corners, so its routed ECO
+       repaired setup to +0.003 ns on figures that sign-off read about
+       0.35 ns worse, and its hold margin had to cover the fast corner's
+       smaller capacitance.
+     - high
+     - The flow writes and reads the same scaled copies in the routed ECO,
+       the final stage, the window-start ECO and the hand-off SPEF
+       (Implementation Flow, section Routed ECO).
+     - Run record Routed ECO on sign-off's corner capacitance: a copy
+       written by the flow differs from sign-off's slow SPEF in its date
+       line only, and the flow then reads the routed layout 0.16 ns worse
+       than sign-off on its worst path.
+   * - C4
+     - A gated branch starts at its clock gate, and the gate stands behind
+       the delay buffers that balance its branch, so no leaf of the tree
+       can clock a gated flop earlier than the gate. The ACS restart
+       leaves missed their early target by up to 0.91 ns, and the forward
+       branch metric's sample registers, which launch the worst routed
+       paths (-1.63 ns into ``gamma``), could not take the 1.2 ns that
+       their own inputs have to spare.
+     - high
+     - The routed ECO gives those registers copies of their gate clocked
+       from the free tree, 0.80 ns before their present mean, with a leaf
+       buffer each (Implementation Flow, section Routed ECO).
+     - Run record Routed ECO on sign-off's corner capacitance: setup after
+       the ECO's repair, before routing, -0.038 ns with the early leaves
+       against -0.291 ns without.
    * - E1
      - The window-start revision had to settle where requests meet: a mark
        off a window's first step, two marks in a window, a mark in a gap or

@@ -445,7 +445,7 @@ this order:
 
 1. Timing and electrical reports before the ECO (``eco/timing_before.rpt``,
    ``eco/drv_before.rpt``).
-2. Fill removed, incremental global routing opened.
+2. Fill removed.
 3. Useful skew (``flow/eco_skew.tcl``). The forward branch metric's 32
    sample registers (``u_bm_fwd.z*``) launch the worst setup paths of the
    routed layout, the branch sums into ``gamma`` (-1.63 ns), while their own
@@ -473,14 +473,20 @@ this order:
    false, because sign-off holds them constant in both modes.
 5. Every existing cell that was neither added nor resized is locked while
    the new ones are legalized, so the cells around them do not move.
-6. Each net whose pins changed, or whose cells moved or were resized, loses
-   its wires, and incremental global routing closes with new guides for
-   them. Every other net then loses its wires too (``flow/eco_route.tcl``),
-   and the detailed router routes the whole block again along the guides.
-   With only the changed nets unrouted, the router met the kept wires
-   around each new cell: the clock-strip pass's ECO began at 17,252
+6. Every wire and guide is replaced (``flow/eco_route.tcl``): the wires of
+   all signal and clock nets are taken off, and the block is routed
+   globally again with the global route stage's settings (Metal2 and Metal3
+   adjustments of 0.5 and 0.4, 100 congestion iterations) and its antenna
+   repair, and then in detail. The clock-strip pass's ECO routed only the
+   nets that it changed next to the kept wiring; it began at 17,252
    violations, mostly Metal2 and Metal3 shorts, and still had 2,402 after
-   six iterations of about 15 minutes.
+   six iterations of about 15 minutes. Routing the whole block along the
+   kept guides, with incremental guides for the changed nets, began at
+   26,404 and was still at 799 after ten iterations, all in the forward
+   units' pin row under ``u_ring_fwd_second``, where the global route
+   stage had left its overflow. The new global route left no overflowed
+   edge, and detailed routing began at 14,684 violations, as the route
+   stage had (14,859).
 7. Antenna repair and routing, one iteration a round, then fill.
 
 The stage stops if the router leaves a violation. Its timing after the ECO

@@ -49,9 +49,8 @@ foreach net [$block getNets] {
 
 # Edits
 # Only new and resized cells may move. The other cells are locked while the
-# new ones are legalized, so the routed wires around them stay valid.
+# new ones are legalized.
 remove_fillers
-global_route -start_incremental
 
 # Ruled clock nets
 # When the router writes an existing route back, a net under the trunk rule
@@ -136,8 +135,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Changed nets
-# A net whose pins changed, or whose cells moved or were resized, loses its
-# wires and is routed again.
+# A net whose pins changed, or whose cells moved or were resized
 set added 0
 set changed_cells 0
 foreach inst [$block getInsts] {
@@ -163,17 +161,17 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$dirty && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {$dirty} {
         incr rerouted
     }
 }
-puts "eco: $added cells added, $changed_cells moved or resized, $rerouted nets to route again"
-global_route -end_incremental
+puts "eco: $added cells added, $changed_cells moved or resized, $rerouted nets changed"
 
 # Routing
+# The whole block is routed again, global route first (flow/eco_route.tcl)
 source flow/eco_route.tcl
 unroute_all_nets
+route_globally $out
 set route_args [list -output_drc $out/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 # On routed wires the antenna repair takes one iteration a round (GRT-0121).
