@@ -38,6 +38,10 @@ strips, routed                  detailed route   -1.118   -41.578   -0.060      
 strips B, grt                   global route     -2.153   -137.444  +0.039        0        not run   n/a             c226b67 less the restart flops' skew
 strips, routed (sign-off)       sign-off         -1.470   -64.78    -0.050        n/a      0         703,220         c226b67, before the ECO, scratch configuration, FAIL
 strips, routed ECO              ECO routing      n/a      n/a       n/a           n/a      2,402     n/a             c226b67, stopped after six router iterations
+routed ECO, no skew             ECO repair       -0.291   n/a       +0.100        n/a      not run   n/a             33e9e27 less the early leaves, stopped before routing
+routed ECO, early leaves        ECO repair       -0.038   -0.08     +0.100        n/a      not run   n/a             33e9e27, before routing, see its record
+routed ECO A, kept guides       ECO routing      n/a      n/a       n/a           n/a      532       n/a             33e9e27, stopped after ten router iterations
+routed ECO B, new global route  final, extracted -2.179   -112.248  -0.176        0        0         1,443,327 *     1190d67, see its record
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports

@@ -2,16 +2,16 @@ name,figure,value
 leie_demod,bench_steady_end_ns,29482.2
 leie_demod,bench_steady_start_ns,2928.2
 leie_demod,bench_symbols_per_clock,2
-leie_demod,cell_area_um2,601780
+leie_demod,cell_area_um2,711940
 leie_demod,core_area_um2,2.36675e+06
 leie_demod,die_area_um2,2.44816e+06
 leie_demod,excepted_endpoints,1618
 leie_demod,exceptions,16
-leie_demod,hold_slack_ns,-0.003216
+leie_demod,hold_slack_ns,-0.425601
 leie_demod,max_delays_ns,7.142
 leie_demod,period_ns,7.142
-leie_demod,power_mw,110.187
-leie_demod,setup_slack_ns,-2.91874
-leie_demod,synth_cells,35322
-leie_demod,timed_endpoints,15144
-leie_demod,wire_length_um,2.18614e+06
+leie_demod,power_mw,119.161
+leie_demod,setup_slack_ns,-2.05817
+leie_demod,synth_cells,40841
+leie_demod,timed_endpoints,15156
+leie_demod,wire_length_um,2.83059e+06

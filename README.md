@@ -13,10 +13,10 @@ LLR reorder buffer).
 
 ![Routed design](runs/leie_demod_route.png)
 
-*Routed design of the clock-strip pass before the routed ECO (clock tree of
-commit c226b67 on the placed database of commit 3fa2a1d; run record "Clock
-strips and the run of record"): the front end in the west band, the four
-macro strips with their channels, the keep-out in the northeast corner.*
+*Final layout of commit 1190d67 (the clock-strip pass's routed database
+through the routed ECO of that commit; run record "Routed ECO on sign-off's
+corner capacitance"): the front end in the west band, the four macro strips
+with their channels, the keep-out in the northeast corner.*
 
 ## Status
 
@@ -26,53 +26,54 @@ ACS was changed to a carry-save compare (commit b34d86a), because the
 sign-off report of the second full pass put the backward ACS loop 2.919 ns
 short; it is proved equal to the frozen ACS by `scripts/acs_equivalence.sh`.
 
-The last sign-off run on a final layout (after its routed ECO) is still
-the one of the second full pass (commit 1f7de1e, RTL of afecb98), which ended `SIGNOFF OPEN` with
-25 checks passed. This pass (layout of commit c226b67 on the placed
-database of commit 3fa2a1d) rebuilt the clock tree so that no clock net
-crosses a macro strip, kept each ACS on one clock gate, gave the port
-registers leaves within the 3% window and the LLR unit's `alpha_word`
-register 0.8 ns of useful skew. It reached detailed routing with no
-violation. The routed ECO did not finish routing in the session, so a
-sign-off run was made on the routed database before the ECO, with a copy of
-the configuration that names that layout. It ended `SIGNOFF FAIL` (26
-passed; failed: clocks, only on its stale pending row, and record, a scratch
-run; open: slack, electrical) with setup -1.470 ns and hold -0.050 ns, and
-DRC, LVS, antennas and IR drop clean. It is not the run of record, which
-must be `make signoff` from a clean checkout of the final layout and has not
-been made. The figures below of this pass come from that run and the run
-record "Clock strips and the run of record", on commit c226b67's scripts.
+The run of record is `make signoff-base` in a clean checkout of commit
+1190d67, on the final layout of that commit's routed ECO. It ended
+`SIGNOFF OPEN leie_demod (not signed off): 27 passed; open: slack,
+electrical` with setup -2.058 ns, hold -0.426 ns, cell area 711,940 um2 and
+DRC, LVS, antennas, routing and IR drop clean. The figures below come from
+that run unless a row says otherwise. `make signoff` as a whole has not run,
+because the window-start ECO has not been made on this layout.
 
-The window-start revision (the functional ECO) has its specification,
-model, RTL and testbench patches, and its function checks pass (bench,
-coverage, mutants on the patched RTL, in CI). Its database ECO stage
-(`make eco-window`) now adds 128 cells (limit 150) and resizes 1 on a routed
-scratch layout of an earlier commit; it has not run on a layout of this
-flow, the revision has no sign-off run, and release 1.0 is not made.
-Open items stand in `signoff/pending` with their figures.
+Closed: DRC, LVS, antennas and routing, IR drop, clock-pin slew and the
+port-register window by sign-off's clocks check, load, fanout and port
+buffers, equivalence, the bench on RTL and netlists, coverage, mutants, the
+phase loop, the outline and the clock trunks' current.
+
+Open: setup and hold, slew on 8 SRAM data pins, the port-register window by
+the project's own 3% script, four pin-row registers outside their fences,
+and the window-start revision's database ECO, its sign-off, the hand-off
+views and release 1.0. The routed ECO now reads sign-off's corner
+capacitance and gives the forward branch metric's sample registers early
+clock leaves, which repaired setup to -0.038 ns before routing. Routing
+along the kept guides did not converge in the forward channel, and the new
+global route that did converge took nets there far round with no repair
+after it, so the final layout is slower than the one before the ECO
+(-1.470 ns at sign-off). Open items stand in `signoff/pending` with their
+figures.
 
 | Target | Specification | Measured | Run or check | State |
 |---|---|---|---|---|
 | Throughput | 2.0 symbols per clock | 2.0 | testbench `test=workload` (`bench_symbols_per_clock`), in CI | met |
-| Testbench | every run passes on RTL and netlists | 12 of 12 runs on RTL (both revisions, in CI); gatesim 24 of 24 on this pass's routed layout before the ECO | sign-off bench, gatesim | met |
+| Testbench | every run passes on RTL and netlists | 12 of 12 runs on RTL (both revisions, in CI); gatesim 24 of 24 on the final layout | sign-off bench, gatesim, run of record (1190d67) | met |
 | Coverage | 90% lines and branches | 35 of 35 items (both revisions) | sign-off coverage, in CI | met |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 (2 survivors, see the Testbench document) | sign-off mutants, in CI | met |
-| Equivalence | final netlist equals synthesis and RTL | 6 of 6 on this pass's routed layout before the ECO; ACS proof of the carry-save form | sign-off equiv, rtl; `make acs-equivalence` | met before the ECO |
+| Equivalence | final netlist equals synthesis and RTL | 6 of 6 on the final layout; ACS proof of the carry-save form | sign-off equiv, rtl, run of record (1190d67); `make acs-equivalence` | met |
 | Phase loop | 11 cycles at most | 10 cycles | `make loop-cycles` | met |
 | Logic cells | about 31,000 | 36,081 with the carry-save ACS (30,562 at freeze) | synthesis, `synth/cell_count.rpt` | recorded |
 | Utilization at RTL freeze | 52% | 52.1% at freeze; 54.2% at synthesis with the carry-save ACS; 60% after the tree | `make check-floorplan` | met at synthesis |
 | Outline | 1.5:1, long side east-west, die at most 2,448,200 um2 | 1,916.16 x 1,277.64 um die (2,448,160 um2), 1.500:1 | `make check-floorplan` | met |
-| Core clock setup, slow corner | slack 0 or more | -1.470 ns at sign-off on this pass's routed layout before the routed ECO (147 endpoints; ACS loops -0.851 forward, -0.229 backward, +0.221 acquisition); -2.919 ns on the second pass after its ECO | sign-off slack (scratch configuration); run record "Clock strips and the run of record" | open |
-| Hold, every corner | slack 0 or more | -0.050 ns fast, 5 endpoints, at sign-off on this pass's routed layout before the routed ECO, which repairs to 0.10 ns; -0.003 ns on the second pass after its ECO | sign-off slack (scratch configuration) | open |
-| Port-register window | 3% of the period (0.214 ns) | worst +0.180 ns slow, -0.181 ns fast on this pass's routed layout (placement parasitics); sign-off's clocks check passes there; the script's extracted mode disagrees and fails | `scripts/clock_groups.tcl`, sign-off clocks | open (own script) |
-| Clock-pin slew | 150 ps at typical | passes at sign-off on this pass's routed layout before the ECO (189 ps on 2 flops on the second pass) | sign-off clocks (scratch configuration) | met before the ECO |
-| Clock trunks | current within the LEF's density | 0.03 mA against 0.40 mA on a routed scratch layout of the frozen netlist | `scripts/trunk_current.tcl` | not yet run on this pass |
-| Slew, capacitance, ports | Liberty and SDC limits, a buffer at every port | this pass before the routed ECO: load, fanout and port buffers pass; slew over on 43 pins at the slow corner (clock-gate test-enable pins up to 3.675 ns, SRAM `A_DIN` 0.714 ns at typical) | sign-off electrical (scratch configuration) | open |
-| Static IR drop | 3% per rail | 0.06% on VDD and on VSS (this pass, before the ECO) | sign-off ir (scratch configuration) | met before the ECO |
-| DRC, LVS, antennas, routing | clean | clean on this pass's routed layout before the ECO | sign-off drc, lvs, antenna, routing (scratch configuration) | met before the ECO |
-| Keep-out, pin edges, scan chains | as specified | met on this pass's placement (CI) | `make check-floorplan`, scan shift simulation | met |
-| ECO revision | sign-off at the same targets, equivalence to its RTL, at most 150 cells added and 300 moved or resized | function checks pass; on a routed scratch layout of 0d308f6, 128 cells added (19 flops, 82 gates, 6 buffers, 5 hold cells, 16 diodes) and 1 resized; not run on this pass's layout; no sign-off run | `make eco-function`, `make eco-window` (`scripts/eco_count.py`) | open |
-| Power (workload) | recorded | 118.45 mW (this pass, before the ECO) | sign-off power (scratch configuration) | recorded |
+| Core clock setup, slow corner | slack 0 or more | -2.058 ns, 118 endpoints, forward ACS loop (the routed ECO had repaired to -0.038 ns before routing; -1.470 ns at sign-off on the layout before the ECO) | sign-off slack, run of record (1190d67); run record "Routed ECO on sign-off's corner capacitance" | open |
+| Hold, every corner | slack 0 or more | -0.426 ns slow, -0.162 ns fast, one scan path between two early leaves | sign-off slack, run of record (1190d67) | open |
+| Port-register window | 3% of the period (0.214 ns) | sign-off's clocks check passes; the project's script on the final SPEF reads the input stage's port registers up to +0.373 ns slow, +0.165 ns fast | sign-off clocks and `scripts/clock_groups.tcl`, run of record (1190d67) | open (own script) |
+| Clock-pin slew | 150 ps at typical | passes | sign-off clocks, run of record (1190d67) | met |
+| Clock trunks | current within the LEF's density | 45 trunks, none over 0.40 mA, the limit of a minimum-width wire | `scripts/trunk_current.tcl`, run of record (1190d67) | met |
+| Slew, capacitance, ports | Liberty and SDC limits, a buffer at every port | load, fanout and port buffers pass; slew over on 8 SRAM `A_DIN` pins at the slow corner (up to 1.091 ns against 0.595 ns) | sign-off electrical, run of record (1190d67) | open |
+| Static IR drop | 3% per rail | 0.065% | sign-off ir, run of record (1190d67) | met |
+| DRC, LVS, antennas, routing | clean | clean | sign-off drc, lvs, antenna, routing, run of record (1190d67) | met |
+| Keep-out, pin edges, scan chains | as specified | met on the placement (CI) and on the final layout, where the scan shift passes on all eight chains; on the final layout 4 pin-row registers lie outside their fences (up to 93 um from their pins) | `make check-floorplan`, `scripts/check_floorplan.py` and scan shift, run of record (1190d67) | open (pin rows) |
+| ECO revision | sign-off at the same targets, equivalence to its RTL, at most 150 cells added and 300 moved or resized | function checks pass; on a routed scratch layout of 0d308f6, 128 cells added (19 flops, 82 gates, 6 buffers, 5 hold cells, 16 diodes) and 1 resized; not run on the final layout; no sign-off run | `make eco-function`, `make eco-window` (`scripts/eco_count.py`) | open |
+| Power (workload) | recorded | 119.16 mW | sign-off power, run of record (1190d67) | recorded |
+| Cell area | recorded | 711,940 um2 (sign-off's figure) | sign-off, run of record (1190d67) | recorded |
 
 ## Tools
 
@@ -96,7 +97,7 @@ checks of both revisions (`signoff run signoff/leie_demod.toml --only
 lock,design,bench,coverage,mutants`, and design, bench, coverage and mutants
 of `signoff/leie_demod_eco.toml` on the patched sources), the flow through
 placement with the early sign-off run and the floorplan check, and the scan
-shift simulation. A clean clone of commit 7370692 took 27 minutes on a 15-core machine.
+shift simulation. A clean clone of commit 06a5282 took about 34 minutes on a 15-core machine, beside a detailed route.
 
 ## Building
 
