@@ -490,7 +490,14 @@ this order:
 7. Antenna repair and routing, one iteration a round, then fill.
 
 The stage stops if the router leaves a violation. Its timing after the ECO
-is the final stage's extracted timing.
+is the final stage's extracted timing. On the clock-strip pass's routed
+layout (commit 1190d67) the stage ended with no router or antenna
+violation, but the final stage read setup at -2.179 ns and hold at
+-0.176 ns fast, against -0.038 and +0.100 ns after the repair: the new
+global route took nets of the forward channel up to eight times their span
+round, and no repair follows it (run record Routed ECO on sign-off's corner
+capacitance). Repair on global-route parasitics after that route, as the
+global route stage does, is the next change to make here.
 
 Window-start ECO
 ----------------
