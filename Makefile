@@ -16,7 +16,6 @@ PLACE := $(BUILD)/place/$(TOP).odb
 CTS := $(BUILD)/cts/$(TOP).odb
 GRT := $(BUILD)/grt/$(TOP).odb
 ROUTE := $(BUILD)/route/$(TOP).odb
-ECO_GRT := $(BUILD)/eco/grt.odb
 ECO := $(BUILD)/eco/$(TOP).odb
 FINAL := $(BUILD)/final/$(TOP).odb
 GDS := $(BUILD)/final/$(TOP).gds
@@ -31,7 +30,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 STAMP := python3 flow/stamp.py
 export THREADS
 
-.PHONY: all synth floorplan pdn place cts grt route eco-grt eco final layout clock-groups early check-floorplan ci-flow clean FORCE ci model-test acs-equivalence eco-source eco-function signoff-base signoff-eco views-base views-eco vectors loop-cycles signoff-function scan-sim reset-x power-sources signoff
+.PHONY: all synth floorplan pdn place cts grt route eco final layout clock-groups early check-floorplan ci-flow clean FORCE ci model-test acs-equivalence eco-source eco-function signoff-base signoff-eco views-base views-eco vectors loop-cycles signoff-function scan-sim reset-x power-sources signoff
 
 all: place
 
@@ -42,7 +41,6 @@ place: $(PLACE)
 cts: $(CTS)
 grt: $(GRT)
 route: $(ROUTE)
-eco-grt: $(ECO_GRT)
 eco: $(ECO)
 final: $(FINAL)
 layout: $(GDS)
@@ -64,27 +62,23 @@ $(BUILD)/pdn/inputs.sha: $(FLOORPLAN) FORCE
 
 $(BUILD)/place/inputs.sha: $(PDN) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(PDN) flow/config.tcl flow/common.tcl flow/wire_rc.tcl flow/global_place.tcl flow/clusters.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc "=$(THREADS)"
+	@$(STAMP) $@ $(PDN) flow/config.tcl flow/common.tcl flow/rc_corners.tcl flow/wire_rc.tcl flow/global_place.tcl flow/clusters.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc "=$(THREADS)"
 
 $(BUILD)/cts/inputs.sha: $(PLACE) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(PLACE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/repair.tcl flow/common.tcl flow/wire_rc.tcl flow/strips.tcl flow/clock_leaves.tcl flow/cts.tcl flow/cts_repair.tcl constraints/func.sdc "=$(THREADS)"
+	@$(STAMP) $@ $(PLACE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/repair.tcl flow/common.tcl flow/rc_corners.tcl flow/wire_rc.tcl flow/strips.tcl flow/clock_leaves.tcl flow/cts.tcl flow/cts_repair.tcl constraints/func.sdc "=$(THREADS)"
 
 $(BUILD)/grt/inputs.sha: $(CTS) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(CTS) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/repair.tcl flow/common.tcl flow/grt.tcl constraints/func.sdc "=$(THREADS)"
+	@$(STAMP) $@ $(CTS) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/repair.tcl flow/common.tcl flow/rc_corners.tcl flow/grt.tcl constraints/func.sdc "=$(THREADS)"
 
 $(BUILD)/route/inputs.sha: $(GRT) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(GRT) flow/config.tcl flow/route_config.tcl flow/common.tcl flow/route.tcl "=$(THREADS)"
+	@$(STAMP) $@ $(GRT) flow/config.tcl flow/route_config.tcl flow/common.tcl flow/eco_common.tcl flow/route.tcl "=$(THREADS)"
 
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ROUTE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/common.tcl flow/extract.tcl flow/rc_corners.tcl flow/strips.tcl flow/clock_leaves.tcl flow/eco_skew.tcl flow/eco_route.tcl flow/eco.tcl constraints/func.sdc "=$(THREADS)"
-
-$(BUILD)/eco/detail.sha: $(ECO_GRT) FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ECO_GRT) flow/config.tcl flow/route_config.tcl flow/common.tcl flow/route.tcl "=$(THREADS)"
+	@$(STAMP) $@ $(ROUTE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/common.tcl flow/extract.tcl flow/rc_corners.tcl flow/strips.tcl flow/clock_leaves.tcl flow/eco_skew.tcl flow/eco_common.tcl flow/eco.tcl constraints/func.sdc "=$(THREADS)"
 
 $(BUILD)/final/inputs.sha: $(ECO) FORCE
 	@mkdir -p $(@D)
@@ -124,16 +118,13 @@ $(ROUTE): $(BUILD)/route/inputs.sha
 	    $(OPENROAD) -log $(@D)/route.log flow/route.tcl
 
 # Scripted ECO on the routed database, for what repair before routing left:
-# edits and repair up to a new global route, then the route stage's script
-$(ECO_GRT): $(BUILD)/eco/inputs.sha
+# repair on the extracted parasitics, and the changed nets routed again
+# beside the route stage's wiring
+$(ECO): $(BUILD)/eco/inputs.sha
 	DESIGN_TOP=$(TOP) STAGE_DIR=$(@D) INPUT=$(ROUTE) SPEF=$(@D)/before.spef \
 	    $(OPENROAD) -log $(@D)/extract.log flow/extract.tcl
 	DESIGN_TOP=$(TOP) STAGE_DIR=$(@D) INPUT=$(ROUTE) SDC=constraints/func.sdc SPEF=$(@D)/before.spef \
 	    $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
-
-$(ECO): $(BUILD)/eco/detail.sha
-	DESIGN_TOP=$(TOP) STAGE_DIR=$(@D) INPUT=$(ECO_GRT) \
-	    $(OPENROAD) -log $(@D)/detail.log flow/route.tcl
 
 $(FINAL): $(BUILD)/final/inputs.sha
 	DESIGN_TOP=$(TOP) STAGE_DIR=$(@D) INPUT=$(ECO) SDC=constraints/func.sdc QT_QPA_PLATFORM=offscreen \

@@ -176,6 +176,14 @@ correlation against sign-off's extraction is in the run record Closure of
 the base revision, produced by ``scripts/path_correlation.tcl`` at each
 stage and ``scripts/correlation_table.py``.
 
+Global routing on the platform's layer values reads a layout as the nominal
+extraction does (-1.129 against -1.118 ns on the clock-strip pass's routed
+database), and sign-off scales the extracted capacitance by 1.12 at the slow
+corner and 0.88 at the fast one. Each corner's wire estimate carries the same
+scale on top of ``WIRE_CAP_SCALE``, so that repair at placement and after
+the tree aims at the slow corner as sign-off times it. Up to the clock-strip
+pass both corners had the nominal estimate.
+
 Placement reads ``constraints/func.sdc``, whose derates of 5% early and late
 on cells and nets apply to every figure below, with the slow and fast corners
 loaded (the SRAM fast view is characterized at -55 C against the cells'
@@ -192,6 +200,14 @@ The first session places the cells and edits the netlist:
    global-route layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
    on Metal4 and Metal5. Timing-driven placement pulls the critical nets
    together and buffers them on the way (about 1,900 buffers).
+#. During global placement each macro's pin row carries a partial blockage
+   that holds it to 50% (``PIN_ROW_SCREEN_DENSITY`` in
+   ``flow/global_place.tcl``). On the clock-strip pass the pin rows under
+   the forward ring copies ended at 86 to 91% in 50 um tiles, with the
+   forward branch metric's logic and the repair buffers after it, and every
+   global route there detoured the forward channel's nets. The blockages
+   are removed after global placement, so legalization and repair see the
+   rows as before.
 #. The scan chains are stitched. Chains 0 to 6 take the flops on ``clk`` in
    seven vertical bands, west to east. Each chain climbs the west half of its
    band and comes back down the east half, so it starts and ends near the
@@ -391,9 +407,20 @@ where the macro pins leave a gcell one track or none. The router may end
 with a few overflowed edges, which the stage counts in
 ``grt/congestion.rpt`` and detailed routing must clear. The design is
 repaired on global-route parasitics, ``repair_design`` and hold as after the
-tree, with incremental routing of what changed. Setup is not
-repaired here. It read -1.66 ns at this stage against -0.40 ns after the tree,
-and the repair had not finished its first pass after 10 minutes.
+tree, with incremental routing of what changed. The layer values carry
+sign-off's capacitance scale of each corner (``set_corner_estimates`` in
+``flow/rc_corners.tcl``), so that the slews and hold are repaired on the
+corners that sign-off times. Setup is not repaired here. On global-route
+parasitics the repair had not finished its first pass after 14 to 25
+minutes. Written out as SPEF and read back, the same parasitics let it
+finish in about six minutes, but the nets it changed lie in the forward pin
+row, and once routed they lost more than the repair had won: on the
+clock-strip pass's tree database -1.348 ns before the repair, -0.532 ns
+after it, and -1.762 ns after a second global route of the block or
+-1.987 ns after incremental routes of the changed nets (run record
+Global-route repair and the forward pin row). ``grt/timing_routed.rpt``
+holds the timing after the slew repair, ``grt/timing.rpt`` at the end of
+the stage.
 Antenna repair comes last, so that timing repair cannot move its diodes
 (``sg13g2_antennanp``) off their pins. It may also hop a wire to a higher
 layer. Each round routes the changed nets again and may leave overflow,
@@ -419,7 +446,7 @@ Routed ECO
 Repair before routing works on estimated parasitics, so the routed design
 keeps a few misses: slews and loads on long nets, hold on short ones, and
 the worst setup paths. ``flow/eco.tcl`` mends them on the routed database as
-a scripted ECO.
+a scripted ECO (``make eco``).
 
 Extraction rewrites the wires it measures, and the detailed router then
 rejects them (``DRT-1010 Unsupported non-orthogonal wire``). So
@@ -440,85 +467,55 @@ about 0.35 ns worse. On the scaled copies the flow reads the same routed
 layout 0.16 ns worse than sign-off on its worst path (-1.630 against
 -1.470 ns): sign-off's data arrival on that path is 0.19 ns earlier.
 
-``flow/eco.tcl`` reads the routed database and both copies and works in
-this order:
+The route stage's wires are kept. Every earlier order of this stage gave the
+block a new global route, and each of them detoured nets of the forward pin
+row up to eight times their span and lost the setup that its repair had
+won (run records Routed ECO on sign-off's corner capacitance and Routed ECO
+repaired on the global route). ``flow/eco.tcl`` works in this order, with
+the procedures it shares with the window-start ECO in
+``flow/eco_common.tcl``:
 
-1. Timing and electrical reports before the ECO (``eco/timing_before.rpt``,
-   ``eco/drv_before.rpt``).
-2. Fill removed.
-3. Useful skew (``flow/eco_skew.tcl``). The forward branch metric's 32
-   sample registers (``u_bm_fwd.z*``) launch the worst setup paths of the
-   routed layout, the branch sums into ``gamma`` (-1.63 ns), while their own
-   inputs from the forward ring's read ports have 1.22 ns or more to spare.
-   A gated branch starts at its clock gate, and that gate sits behind the
-   delay buffers that balance its branch, so no leaf of the tree stage can
-   clock them earlier. Each group of at most 8 of them by place gets a copy
-   of its clock gate, clocked from the output of the free tree whose
-   arrival plus a gate and a leaf (0.45 ns) comes nearest 0.80 ns before
-   the group's present mean, within 300 um and on the same side of every
-   macro strip, and a leaf buffer of its own.
+1. The two scaled extractions are read. Placement estimates made before
+   them, so that the nets the repair changes would be estimated from
+   placement, stopped ``repair_design`` with EST-0104 (inconsistent
+   parasitics state). Timing and electrical reports before the ECO (``eco/timing_before.rpt``,
+   ``eco/drv_before.rpt``, ``eco/setup_path_before.rpt``).
+2. The placement and connections of every cell and net are recorded, and
+   ``check_antennas`` lists the route stage's antenna nets, which this stage
+   is not asked to mend. Fill is removed and incremental global routing
+   starts.
+3. Ruled clock nets, if any, lose their rule and their wires, because the
+   router drops segments of a ruled net when it writes its route back.
 4. Port and ECO leaves recentred (``recentre_leaves`` in
    ``flow/eco_skew.tcl``). The tree stage tuned them on placement
-   estimates, and the extracted layout clocked the input stage's port
-   registers up to 0.37 ns after the register mean, outside the window of
-   3% of the period. A leaf whose sinks lie more than 0.10 ns from the mean
-   is hung again, at its gate's copy or at its own input, from the output
-   of its own branch that brings it nearest. A first version took any
-   output of the free tree, which hung three gated port leaves of the
-   output stage there and left their gate without a load, and the detailed
-   router stopped on that gate's output net (``DRT-0222``).
-5. ``repair_design`` with 10% slew and load margins and ``repair_timing
-   -setup`` to a margin of 0.05 ns, on the extracted parasitics.
-6. Legalization with every cell free. With the unchanged cells locked, the
-   legalizer had put four resized pin-row registers up to 93 um from their
-   SRAM pins, so the floorplan check failed on the final layout.
-7. Every wire and guide is replaced (``flow/eco_route.tcl``): the wires of
-   all signal and clock nets are taken off, and the block is routed
-   globally again with the global route stage's settings (Metal2 and Metal3
-   adjustments of 0.5 and 0.4, 100 congestion iterations). The
-   clock-strip pass's ECO routed only the nets that it changed next to the
-   kept wiring; it began at 17,252 violations, mostly Metal2 and Metal3
-   shorts, and still had 2,402 after six iterations of about 15 minutes.
-   Routing the whole block along the kept guides, with incremental guides
-   for the changed nets, began at 26,404 and was still at 799 after ten
-   iterations, all in the forward units' pin row under
-   ``u_ring_fwd_second``, where the global route stage had left its
-   overflow.
-8. Repair on global-route parasitics, whose layer values carry sign-off's
-   capacitance scale of each corner (``set_corner_estimates`` in
-   ``flow/rc_corners.tcl``). On the platform's values the estimates had
-   read the route stage's layout at -1.129 ns, where its nominal extraction
-   read -1.118 ns and the slow-corner copy -1.630 ns. Inside incremental
-   routing, ``repair_design`` mends the slews of detoured nets, and
-   ``repair_timing -hold`` repairs to 0.05 ns, with ``scan_en`` and
-   ``test_mode`` free so that the shift paths into SCD are repaired, and
-   paths from the two ports set false because sign-off holds them
-   constant. The early leaves' clock nets have wires here, which the hold
-   repair on the extracted parasitics had not seen. The flow's extraction
-   reads hold as sign-off does (design review C3), so the margin covers
-   only detailed routing's departures from the global route. An endpoint
+   estimates, and the extracted layout of commit 1190d67 clocked the input
+   stage's port registers up to 0.37 ns after the register mean, outside
+   the window of 3% of the period. A leaf whose sinks lie more than 0.10 ns
+   from the mean is hung again, at its gate's copy or at its own input,
+   from the output of its own branch that brings it nearest.
+5. ``repair_design`` with 10% slew and load margins, with ``test_mode`` and
+   ``scan_en`` free, and ``repair_timing -setup`` to a margin of 0.05 ns.
+6. ``repair_timing -hold`` to 0.05 ns, with ``scan_en`` and ``test_mode``
+   free so that the shift paths into SCD are repaired, and paths from the
+   two ports set false because sign-off holds them constant. An endpoint
    that hold repair leaves (RSZ-0064) with at least 0.3 ns of setup gets a
-   ``sg13g2_dlygate4sd1_1`` of its own. Setup is not repaired here: its
-   first pass over 452 endpoints had not ended after 25 minutes, with or
-   without incremental routing.
-9. Antenna repair, then ``eco/grt.odb`` (``make eco-grt``). The route
-   stage's script routes it in detail, repairs antennas on the routed wires
-   and fills.
+   ``sg13g2_dlygate4sd1_1`` of its own. ``eco/timing_repaired.rpt`` holds
+   the timing after the edits.
+7. New and resized cells are legalized around the rest, which is locked for
+   the legalization.
+8. Every net whose pins changed, or whose cells were added, moved or
+   resized, loses its wires; incremental global routing gives those nets
+   guides, and the detailed router routes them beside the kept wiring.
+   Antenna rounds follow while a net that the route stage did not have
+   breaks a ratio, then fill.
+9. ``eco/eco.rpt`` counts the cells added and changed and the nets routed
+   again. The stage writes its database, then stops on any router violation
+   or new antenna net.
 
-The stage stops if the router leaves a violation. Its timing after the ECO
-is the final stage's extracted timing.
-
-This order has not made a layout. On the clock-strip pass's routed
-database its new global route read -1.598 ns before repair, and -3.896 ns
-after slew and hold repair inside incremental routing, because the global
-router gave nets of the forward channel guides up to 26 times their span
-(run record Routed ECO repaired on the global route). The final layout of
-record is still the one made by commit 1190d67's ECO. Routing the block
-globally again is the weak step here: the forward channel under
-``u_ring_fwd_second`` cannot give every net its span, and the route
-stage's wiring there is better than any new global route has been. The
-next pass lowers the channel's demand at placement and keeps the route
-stage's wiring in the ECO.
+Its timing after the ECO is the final stage's extracted timing. The useful
+skew of the earlier order (early leaves for the forward branch metric's
+sample registers) is not applied here; ``early_leaves`` stays in
+``flow/eco_skew.tcl``.
 
 Window-start ECO
 ----------------

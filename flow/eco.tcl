@@ -1,7 +1,16 @@
-# Routed ECO: electrical, hold and setup repair on extracted parasitics
+# Routed ECO: slews, setup and hold repaired on extracted parasitics, and
+# only the changed nets routed again, next to the route stage's wiring
+#
+# The earlier versions of this stage gave the block a new global route. Every
+# one of them detoured nets of the forward channel, up to eight times their
+# span, and lost the setup that repair had won before routing (run record
+# "Routed ECO repaired on the global route"). The route stage's wires are
+# therefore kept: repair before routing now works on global-route parasitics
+# (flow/grt.tcl), so that this stage has only a few cells to change.
 source flow/common.tcl
 source flow/route_config.tcl
 source flow/reports.tcl
+source flow/eco_common.tcl
 
 read_corners
 read_db $::env(INPUT)
@@ -9,126 +18,64 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/rc_corners.tcl
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 foreach {layer adjustment} $LAYER_ADJUSTMENT {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_dont_use [concat $DONT_USE $REPAIR_DONT_USE]
 set_max_transition $MAX_TRANSITION [current_design]
-
 set block [ord::get_db_block]
 
-# Extracted timing before the ECO, from a session of its own
-source flow/rc_corners.tcl
+# Extracted timing before the ECO, scaled by corner as sign-off scales it.
+# With placement estimates made first, so that the nets the repair changes
+# would be estimated from placement, repair_design stopped with EST-0104
+# (inconsistent parasitics state).
 read_corner_spefs $::env(SPEF) $out
-report_stage $out
-file rename -force $out/timing.rpt $out/timing_before.rpt
-file rename -force $out/drv.rpt $out/drv_before.rpt
+report_before $out
 
 # Placement and connections before the edits
-set placed {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-set connections {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set connections [$net getName] [net_pins $net]
-}
+set placed [placement_snapshot $block]
+set connections [connection_snapshot $block]
 
-# Edits
+# Antenna nets of the route stage, which this stage is not asked to mend
+set base_antennas [antenna_nets $out/antenna_base.rpt]
+puts "antenna nets of the route stage: [dict size $base_antennas]"
+
 remove_fillers
+global_route -start_incremental
 
-# Ruled clock nets
-# When the router writes an existing route back, a net under the trunk rule
-# loses segments: clk and apb_clk lost theirs at the pin, and sign-off found
-# 14 trunks with partial parasitics after the first ECO run. Every ruled net
-# is therefore routed again here without the rule.
-set unruled 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} continue
-    $net setNonDefaultRule NULL
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    incr unruled
-}
-puts "trunk rule taken off $unruled nets"
+# Ruled clock nets, routed again without their rule
+unrule_clock_nets $block
 
-# Useful skew
-# The forward branch metric's sample registers launch the worst setup paths
-# of the routed layout (u_bm_fwd.z0b_q into gamma, -1.63 ns at the slow
-# corner on the layout of the clock-strip pass), while their own inputs from
-# the forward ring's read ports have 1.22 ns or more to spare there. They
-# take early leaves of their own, 0.80 ns ahead of their present arrival,
-# which leaves them at least 0.4 ns. Each gets a copy of its clock gate
-# clocked from the free tree (flow/eco_skew.tcl).
+# Port and ECO leaves off the register mean
+# The tree stage sets them on placement estimates; on the extracted layout
+# the input stage's port registers arrived up to 0.37 ns after the register
+# mean (layout of commit 1190d67), outside the specification's window. Each
+# such leaf is hung again from the output of its own branch that brings it
+# nearest (flow/eco_skew.tcl).
 source flow/clock_leaves.tcl
 source flow/eco_skew.tcl
 strip_setup
-early_leaves u_trellis_engine.u_bm_fwd.z*_reg 0.80
 recentre_leaves clk {clkbuf_port_* clkbuf_eco_*} 0.10
 
-# Setup and slews on the extracted parasitics, before the new global route
-set setup_margin 0.05
-# The margins keep the SRAM pins' own limits at the slow corner after routing
+# Slews and setup
+# The margins keep the SRAM pins' own limits at the slow corner after routing.
+# Repair skips nets under case analysis, so test_mode and scan_en are freed
+# for the slew repair (the clock gates' test-enable nets).
 set slew_margin 10
 set cap_margin 10
+set setup_margin 0.05
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin
 
-# Legalization
-# Every wire is replaced after the edits, so neighbours may shift. With the
-# unchanged cells locked, the legalizer had put four resized pin-row
-# registers up to 93 um from their SRAM pins.
-detailed_placement
-check_placement -verbose
-
-# New global route
-# Every wire and guide is replaced (flow/eco_route.tcl)
-source flow/eco_route.tcl
-unroute_all_nets
-route_globally $out
-
-# Repair on global-route parasitics
-# The estimates carry sign-off's capacitance scale of each corner. Hold is
-# repaired here, where the early leaves' clock nets have wires.
-set_corner_estimates
-estimate_parasitics -global_routing
-report_stage $out
-file rename -force $out/timing.rpt $out/timing_grt.rpt
-file rename -force $out/setup_path.rpt $out/setup_path_grt.rpt
-
-# Slews and hold only. Setup repair on global-route parasitics had not ended
-# its first pass over 452 endpoints after 25 minutes, with or without
-# incremental routing, so setup keeps the repair on extracted parasitics.
-global_route -start_incremental -allow_congestion
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-
 # Hold, with scan_en and test_mode free so that shift paths into SCD are
 # repaired too. The ports themselves are held constant in both modes, so
-# paths from them are not repaired. The flow's extraction now reads hold as
+# paths from them are not repaired. The extraction here reads hold as
 # sign-off does (design review C3), so the margin covers only the detailed
-# route's departures from the global route.
+# route's departures from the estimates of the changed nets.
 set hold_margin 0.05
 unset_dont_use $HOLD_CELLS
 unset_case_analysis [get_ports {test_mode scan_en}]
@@ -150,49 +97,39 @@ puts "hold endpoints mended with a delay cell: $mended"
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_dont_use $HOLD_CELLS
 
-detailed_placement
-global_route -end_incremental -allow_congestion
-check_placement -verbose
-
-# Antennas
-# Diodes come last, so that timing repair cannot move them off their pins
-repair_antennas $DIODE_CELL -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_RATIO_MARGIN -allow_congestion
-check_placement -verbose
-global_connect
-
-# Changed nets
-# A net whose pins changed, or whose cells moved or were resized
-set added 0
-set changed_cells 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    if {![dict exists $placed [$inst getName]]} {
-        incr added
-    } elseif {[dict get $placed [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        incr changed_cells
-    }
-}
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set dirty [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-    if {!$dirty} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![dict exists $placed [$inst getName]]
-                || [dict get $placed [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-                set dirty 1
-                break
-            }
-        }
-    }
-    if {$dirty} {
-        incr rerouted
-    }
-}
-puts "eco: $added cells added, $changed_cells moved or resized, $rerouted nets changed"
-
-estimate_parasitics -global_routing
+# Timing after the edits, on extraction and the changed nets' estimates
 report_stage $out
-write_db $out/grt.odb
+file rename -force $out/timing.rpt $out/timing_repaired.rpt
+
+# Legalization of the new and resized cells around the locked rest
+legalize $placed
+check_placement -verbose
+
+# Changed nets lose their wires and are routed again
+lassign [unroute_changed_nets $block $placed $connections] changed_nets rerouted
+global_route -end_incremental -allow_congestion
+lassign [route_changes $out $base_antennas] antenna_new antenna_all
+
+write_db $out/$top.odb
+
+# Records
+lassign [cell_changes $block $placed] added_cells changed_cells
+set counts [list \
+    "cells added" $added_cells \
+    "cells moved or resized" $changed_cells \
+    "hold endpoints mended" $mended \
+    "nets changed" [dict size $changed_nets] \
+    "nets routed again" $rerouted \
+    "antenna nets, new" $antenna_new \
+    "antenna nets, all" $antenna_all]
+set report [open $out/eco.rpt w]
+foreach {name count} $counts {
+    puts $report [format "%-24s %s" $name $count]
+}
+close $report
+puts [exec cat $out/eco.rpt]
+
+router_violations $out
+if {$antenna_new} {
+    error "ECO routing leaves $antenna_new antenna nets that the route stage did not have, see $out/antenna.rpt"
+}

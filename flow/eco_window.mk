@@ -92,7 +92,7 @@ $(ECO_DIR)/eco/before.spef: $(ECO_DIR)/eco/spef.sha
 $(ECO_DIR)/eco/inputs.sha: $(ECO_DIR)/eco/before.spef $(ECO_DIR)/netlist/connections.tcl FORCE
 	@mkdir -p $(@D)
 	@$(ECO_STAMP) $@ $(ECO_BASE_DB) $(ECO_OUT)/eco/before.spef $(ECO_OUT)/netlist/connections.tcl $(ECO_CONFIG) \
-	    flow/eco_window.tcl flow/eco_window_patch.tcl flow/rc_corners.tcl constraints/func.sdc "=$(THREADS)"
+	    flow/eco_window.tcl flow/eco_window_patch.tcl flow/eco_common.tcl flow/rc_corners.tcl constraints/func.sdc "=$(THREADS)"
 
 $(ECO_DIR)/eco/$(ECO_TOP).odb: $(ECO_DIR)/eco/inputs.sha
 	DESIGN_TOP=$(ECO_TOP) STAGE_DIR=$(@D) INPUT=$(ECO_BASE_DB) SDC=constraints/func.sdc SPEF=$(@D)/before.spef \

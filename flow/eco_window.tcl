@@ -3,6 +3,7 @@ source flow/common.tcl
 source flow/route_config.tcl
 source flow/reports.tcl
 source flow/eco_window_patch.tcl
+source flow/eco_common.tcl
 
 read_corners
 read_db $::env(INPUT)
@@ -22,65 +23,21 @@ set dbu [$block getDbUnitsPerMicron]
 # Extracted timing before the ECO, from a session of its own
 source flow/rc_corners.tcl
 read_corner_spefs $::env(SPEF) $out
-report_stage $out
-file rename -force $out/timing.rpt $out/timing_before.rpt
-file rename -force $out/drv.rpt $out/drv_before.rpt
+report_before $out
 
 # Placement and connections before the edits
-set placed {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-set connections {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set connections [$net getName] [net_pins $net]
-}
+set placed [placement_snapshot $block]
+set connections [connection_snapshot $block]
 
 # Antenna nets of the base, which the ECO is not asked to mend
-proc antenna_nets {report} {
-    check_antennas -report_file $report
-    set nets [dict create]
-    foreach {match net} [regexp -all -inline -line {^Net: (\S+)} [exec cat $report]] {
-        dict set nets $net 1
-    }
-    return $nets
-}
 set base_antennas [antenna_nets $out/antenna_base.rpt]
 puts "antenna nets of the base: [dict size $base_antennas]"
 
 remove_fillers
 global_route -start_incremental
 
-# Ruled clock nets
-# The router drops segments of a net under a non-default rule when it writes
-# its existing route back, so a ruled net left by the base flow is routed
-# again without the rule, as the routed ECO stage does.
-set unruled 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL"} continue
-    $net setNonDefaultRule NULL
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    incr unruled
-}
-puts "trunk rule taken off $unruled nets"
+# Ruled clock nets, routed again without their rule
+unrule_clock_nets $block
 
 # Netlists compared
 set ECO_INVERTER sg13g2_inv_1
@@ -371,22 +328,6 @@ foreach inst $::eco_added {
     $inst setPlacementStatus PLACED
 }
 
-# Only new and resized cells may move. The other cells are locked while the
-# new ones are legalized, so the routed wires around them stay valid.
-proc legalize {placed} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
-            && [lindex [dict get $placed [$inst getName]] 0] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
 legalize $placed
 
 # Scan chains
@@ -667,82 +608,21 @@ foreach net [$block getNets] {
     }
 }
 
-# Changed nets
-# A net whose pins changed, or whose cells moved or were resized, loses its
-# wires and is routed again.
-set rerouted 0
-set rerouted_nets [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set dirty [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-    if {!$dirty} {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![dict exists $placed [$inst getName]]
-                || [dict get $placed [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-                set dirty 1
-                break
-            }
-        }
-    }
-    if {$dirty} {
-        dict set rerouted_nets $name 1
-    }
-    if {$dirty && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
+# Changed nets lose their wires and are routed again
+lassign [unroute_changed_nets $block $placed $connections] rerouted_nets rerouted
 global_route -end_incremental
 
 # Routing
 # Only the changed nets are routed again: with a patch of about a hundred
 # cells the router met few kept wires (no violation on the scratch layout of
-# 0d308f6), where the base's routed ECO of several hundred cells needs the
-# whole block routed again (flow/eco_route.tcl).
-# Antenna violations are counted on every net but those the base already
-# had, which another round of repair does not remove, and each round costs a
-# full detailed route. The router also reroutes kept nets next to the
-# changed ones: on the layout of commit 1190d67 two of those broke the
-# Metal4 ratio while every changed net passed. On routed wires the antenna
-# repair takes one iteration a round (GRT-0121).
-proc new_antennas {report base} {
-    set count 0
-    dict for {net flag} [antenna_nets $report] {
-        if {![dict exists $base $net]} {
-            incr count
-        }
-    }
-    return $count
-}
-set route_args [list -output_drc $out/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < $ANTENNA_ITERATIONS} {incr round} {
-    if {![new_antennas $out/antenna.rpt $base_antennas]} break
-    repair_antennas $DIODE_CELL -iterations 1 -ratio_margin $ANTENNA_RATIO_MARGIN
-    detailed_route {*}$route_args
-}
-set antenna_new [new_antennas $out/antenna.rpt $base_antennas]
-set antenna_all [regexp -all -line {^Net: } [exec cat $out/antenna.rpt]]
-filler_placement $FILL_CELLS
-global_connect
-check_placement -verbose
+# 0d308f6).
+lassign [route_changes $out $base_antennas] antenna_new antenna_all
 
 write_db $out/$top.odb
 write_verilog $out/$top.v
 
 # Records
-set added_cells 0
-set changed_cells 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} continue
-    if {![dict exists $placed [$inst getName]]} {
-        incr added_cells
-    } elseif {[dict get $placed [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        incr changed_cells
-    }
-}
+lassign [cell_changes $block $placed] added_cells changed_cells
 set report [open $out/eco_window.rpt w]
 puts $report "changed endpoints        [llength $changed]"
 puts $report "new registers            [llength $added]"
@@ -792,14 +672,7 @@ dict for {name count} $diodes {
 close $report
 puts [exec cat $out/eco_window.rpt]
 
-set violations 0
-if {[file exists $out/route_drc.rpt]} {
-    set violations [regexp -all -line {^\s*violation type:} [exec cat $out/route_drc.rpt]]
-}
-puts "router violations: $violations"
-if {$violations} {
-    error "ECO routing leaves $violations violations, see $out/route_drc.rpt"
-}
+router_violations $out
 if {$antenna_new} {
     error "ECO routing leaves $antenna_new antenna nets that the base did not have, see $out/antenna.rpt"
 }

@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/rc_corners.tcl
 set_dont_use [concat $DONT_USE $REPAIR_DONT_USE]
 set_max_transition $MAX_TRANSITION [current_design]
 
@@ -56,18 +57,35 @@ if {[file exists $out/congestion.rpt]} {
 }
 puts "global route: $overflow overflowed edges left for detailed routing"
 
-# Repair on global-route parasitics
+# Estimates
+# The layer values carry sign-off's capacitance scale of each corner
+# (flow/rc_corners.tcl), so that repair here sees the slow and fast corners
+# as sign-off's extraction does.
+set_corner_estimates
+
+# Slews of the routed nets
 # The incremental routes may leave overflow too. After the hold repair on
-# this pass's layout they stopped with GRT-0232 (congestion too high).
+# the second pass's layout they stopped with GRT-0232 (congestion too high).
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion
+report_stage $out
+file rename -force $out/timing.rpt $out/timing_routed.rpt
+file rename -force $out/setup_path.rpt $out/setup_path_routed.rpt
 
-# Setup is not repaired here. On global-route parasitics it read -1.66 ns
-# against -0.40 ns after the tree, and the repair had not finished its first
-# pass after 10 minutes.
+# Setup is not repaired here. On global-route parasitics the repair had not
+# finished its first pass over 452 endpoints after 14 to 25 minutes. Written
+# out as SPEF and read back, the same parasitics let it finish in about six
+# minutes (the clock-strip pass's tree database: -1.348 to -0.532 ns), but
+# the nets it changed then lost more than it had won once they were routed:
+# -1.762 ns after a second global route of the whole block, -1.987 ns after
+# incremental routes of the changed nets (run record "Global-route repair
+# and the forward pin row"). The changed nets lie in the forward pin row,
+# where every route detours.
+
+# Hold
 repair_hold -global_routing
 global_route -start_incremental -allow_congestion
 detailed_placement

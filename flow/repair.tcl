@@ -22,11 +22,16 @@ proc remove_rebuffer_chains {} {
     return [llength $chained]
 }
 
-# After global route the nets of removed buffers are routed again
-proc repair_setup {parasitics} {
-    estimate_parasitics $parasitics
-    repair_timing -setup
+# After global route the nets of removed buffers are routed again.
+# parasitics -spef: the parasitics read from a SPEF are kept, and only the
+# nets that the repair changes get estimates (placement's).
+proc repair_setup {parasitics {margin 0.0}} {
+    set spef [expr {$parasitics eq "-spef"}]
     set routed [expr {$parasitics eq "-global_routing"}]
+    if {!$spef} {
+        estimate_parasitics $parasitics
+    }
+    repair_timing -setup -setup_margin $margin
     if {$routed} {
         global_route -start_incremental
     }
@@ -35,8 +40,10 @@ proc repair_setup {parasitics} {
         global_route -end_incremental
     }
     if {$removed} {
-        estimate_parasitics $parasitics
-        repair_timing -setup
+        if {!$spef} {
+            estimate_parasitics $parasitics
+        }
+        repair_timing -setup -setup_margin $margin
     }
 }
 

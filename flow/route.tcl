@@ -1,6 +1,7 @@
 # Detailed route, antenna repair on routed wires and fill
 source flow/common.tcl
 source flow/route_config.tcl
+source flow/eco_common.tcl
 
 read_corners
 read_db $::env(INPUT)
@@ -26,11 +27,4 @@ check_placement -verbose
 write_db $out/$top.odb
 
 # Router violations
-set violations 0
-if {[file exists $out/route_drc.rpt]} {
-    set violations [regexp -all -line {^\s*violation type:} [exec cat $out/route_drc.rpt]]
-}
-puts "router violations: $violations"
-if {$violations} {
-    error "detailed route leaves $violations violations, see $out/route_drc.rpt"
-}
+router_violations $out

@@ -78,6 +78,9 @@ set TRUNK_MIN_SINKS 256
 set TRUNK_RULE_LAYERS {Metal2 Metal3 Metal4 Metal5}
 
 set HOLD_MARGIN 0.04
+# Setup margin of the repair on global-route parasitics (flow/grt.tcl): the
+# nets it changes are estimated from placement there and routed after it
+set GRT_SETUP_MARGIN 0.10
 # Sign-off's extraction read the worst hold path 0.043 ns below our own after
 # the routed ECO, which had repaired to 0.04 ns. The ECO repairs to 0.10 ns.
 set ECO_HOLD_MARGIN 0.10
