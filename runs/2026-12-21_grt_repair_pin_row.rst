@@ -1,0 +1,126 @@
+Global-route repair and the forward pin row
+===========================================
+
+The routed ECO of commit 1190d67 lost its setup repair once it routed
+again: a new global route detoured nets of the forward channel up to eight
+times their span (run records "Routed ECO on sign-off's corner
+capacitance" and "Routed ECO repaired on the global route"). This record
+covers three questions, each run at ``THREADS=8`` unless it says otherwise:
+
+1. can the global route stage repair setup before detailed routing, so that
+   the routed ECO has less to do;
+2. what fills the forward channel under ``u_ring_fwd_second``, where every
+   new route detours;
+3. does a lower placement density in the pin rows relieve it.
+
+Setup repair on global-route parasitics
+---------------------------------------
+
+The tree database of the clock-strip pass (commit c226b67's scripts) was
+routed globally with the global route stage, and the slews repaired inside
+incremental routing, as the stage does. Setup repair then ran on the
+global-route parasitics written out as SPEF and read back (``repair.tcl``'s
+``-spef`` mode), because on the global-route estimates themselves it had
+never finished a pass (14 and 17 minutes, run record "Routed ECO repaired
+on the global route"). On the SPEF it finished in about six minutes.
+
+======= ============================================== ============================= ===========================
+Run     After the setup repair                         Setup at the end, slow        Hold, fast
+======= ============================================== ============================= ===========================
+grtB    a second global route of the whole block       -1.762 ns (5 overflowed       +0.040 ns after hold
+                                                       edges)                        repair
+grtC    incremental routes of the changed nets only,   -1.987 ns                     not repaired
+        ``repair_timing -skip_buffer_removal``
+======= ============================================== ============================= ===========================
+
+Both runs started at -1.348 ns after the slew repair (hold -0.302 ns fast
+before its repair). The SPEF repair took the estimate to -0.532 ns; in
+grtB it removed 522 rebuffer-chain cells first, and its second repair
+reached -0.397 ns. Once the changed nets were routed, both ended worse
+than they started. With buffer removal inside incremental routing the
+repair stopped on ``GRT-0013``. Run grtB's final cell area was
+1,447,046 um2 (design area). The stage therefore keeps no setup repair;
+it repairs slews and hold and writes ``grt/timing_routed.rpt`` after the
+slew repair so that the routed estimate is seen before hold repair
+(flow/grt.tcl, commit 1d71896).
+
+What fills the forward channel
+------------------------------
+
+The guides of run grtB were summed over the band x 1,200 to 1,900 um,
+y 700 to 752 um, the forward units' pin row under ``u_ring_fwd_second``,
+by the net that owns them:
+
+========================================== ================================
+Nets                                       Horizontal guide length (um)
+========================================== ================================
+all                                        114,635
+unnamed nets of the forward branch metric  about 86,000
+``forward_gamma``                          7,500
+``handoff_first``                          3,900
+``u_bm_fwd.g``                             3,000
+``acquisition_write_data``                 2,600
+========================================== ================================
+
+Three quarters of the band is the forward branch metric's own logic, not
+nets passing through. Over the whole block Metal4 was 14.8% and Metal5
+22% used, so the router has layers to spare and the detours are local. The
+worst global-route paths ran from the branch metric's ``z`` registers into
+``gamma`` through x1 gates that drive detoured nets (a ``nor2_1`` of
+1.25 ns). The branch metric's logic is three chained adds; at the tree
+stage its paths had +0.39 ns, so the loss is in the detours, not in logic
+depth.
+
+Density screen over the pin rows (passC)
+----------------------------------------
+
+Global placement now holds each pin-row fence to 50% under a partial
+placement blockage, taken off after global placement, and placement and the
+tree stage estimate each corner with sign-off's capacitance scale
+(commit 1d71896). On the clock-strip pass's synthesized netlist:
+
+======================== ============================================
+Stage                    passC figure
+======================== ============================================
+placement                setup -1.239 ns, TNS -142.0 ns (slow-scaled
+                         estimates), area 1,391,997 um2; forward loop
+                         -1.239, acquisition -0.534, backward -0.856 ns
+forward pin-row tiles    77 to 86% in 50 um tiles (82 to 91% before);
+                         the backward pin row is now the densest
+tree                     setup -0.825 ns, TNS -113.1 ns, hold +0.041 ns,
+                         area 1,464,481 um2
+tree, by unit            forward gamma +0.393 ns, backward branch
+                         metric -0.314 ns, acquisition -0.174 ns; ACS
+                         loops forward -0.798, backward -0.703,
+                         acquisition -0.322 ns; alpha_word -0.825 ns
+======================== ============================================
+
+The project's floorplan check passed on passC's placed database, and
+``signoff run --early`` gave SIGNOFF PARTIAL with 4 items passed. The
+placement figures are not comparable with earlier rows of the runs table,
+which used unscaled estimates: the slow scale alone makes them about
+12% longer on wire delay.
+
+The first global route of passC took 14 minutes 44 seconds against 2
+minutes 48 seconds on the clock-strip pass, with 100 extra congestion
+iterations and 3 overflowed edges left (0 before), and the stage then
+stopped on a script error (``set_corner_estimates`` was not yet sourced in
+it). Its second run and everything after it were lost when the machine
+was replaced; no routed figure of passC exists. The next pass repeats
+the flow from synthesis at commit 1d71896 (passD), beside the same flow
+without the density screen (passE), to tell whether the screen or the
+corner estimates cost the global route its extra iterations.
+
+Keep-wiring routed ECO (ecoT)
+-----------------------------
+
+The new routed ECO (``flow/eco.tcl`` of commit 1d71896) was tried on the
+clock-strip pass's routed database, at ``THREADS=6``. It reads the scaled
+extraction, repairs on it and routes only the nets it changed beside the
+route stage's wiring. Before repair it read -1.630 ns (hold -0.064 ns
+fast). Slew repair resized 98 cells and added 48 buffers; setup repair
+resized 164 cells (its rebuffering failed with ``RSZ-0075``) and reached
+-0.291 ns; hold repair added 87 buffers, +0.050 ns. Legalization moved a
+cell at most 83.9 um, 1,048 nets changed and 913 of them were unrouted
+for the router. Detailed routing had started with no violation at 10% when
+the machine was replaced; the run has no result.
