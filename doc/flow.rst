@@ -200,14 +200,18 @@ The first session places the cells and edits the netlist:
    global-route layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
    on Metal4 and Metal5. Timing-driven placement pulls the critical nets
    together and buffers them on the way (about 1,900 buffers).
-#. During global placement each macro's pin row carries a partial blockage
-   that holds it to 50% (``PIN_ROW_SCREEN_DENSITY`` in
-   ``flow/global_place.tcl``). On the clock-strip pass the pin rows under
-   the forward ring copies ended at 86 to 91% in 50 um tiles, with the
-   forward branch metric's logic and the repair buffers after it, and every
-   global route there detoured the forward channel's nets. The blockages
-   are removed after global placement, so legalization and repair see the
-   rows as before.
+#. The pin rows are not screened. A partial blockage that held each pin
+   row to 50% during global placement (tried at commit 1d71896) lowered the
+   forward pin row's 50 um tiles from 82-91% to 77-86%, but it pushed the
+   forward ACS loop's logic away from its macro: the loop read -1.239 ns
+   at placement against -0.262 ns without the screen, and the global route
+   of that layout needed 100 extra congestion iterations (18.8 minutes,
+   3 overflowed edges) against 4.9 minutes and none without it. After the
+   slew repair at global routing the screened layout read -1.508 ns and
+   the unscreened one -0.973 ns. Both came from the same synthesized
+   netlist; the screened one was built at ``THREADS=8`` and the unscreened
+   one at ``THREADS=6`` (run record "Global-route repair and the forward
+   pin row").
 #. The scan chains are stitched. Chains 0 to 6 take the flops on ``clk`` in
    seven vertical bands, west to east. Each chain climbs the west half of its
    band and comes back down the east half, so it starts and ends near the

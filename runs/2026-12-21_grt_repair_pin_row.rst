@@ -105,11 +105,48 @@ The first global route of passC took 14 minutes 44 seconds against 2
 minutes 48 seconds on the clock-strip pass, with 100 extra congestion
 iterations and 3 overflowed edges left (0 before), and the stage then
 stopped on a script error (``set_corner_estimates`` was not yet sourced in
-it). Its second run and everything after it were lost when the machine
-was replaced; no routed figure of passC exists. The next pass repeats
-the flow from synthesis at commit 1d71896 (passD), beside the same flow
-without the density screen (passE), to tell whether the screen or the
-corner estimates cost the global route its extra iterations.
+it). Its second run was lost when the machine was replaced.
+
+With and without the screen (passD, passE)
+------------------------------------------
+
+The flow was run again from synthesis at commit 1d71896 (passD, with the
+screen, ``THREADS=8``) and, from the same synthesized, floorplanned and
+powered database, with the screen taken out of ``flow/global_place.tcl``
+and nothing else changed (passE, ``THREADS=6``). passD repeated passC's
+placement and tree figures to the last digit (-1.239 ns, 1,391,997 um2;
+-0.825 ns, 1,464,481 um2).
+
+============================== ======================= =======================
+Figure                         passD, screen           passE, no screen
+============================== ======================= =======================
+placement setup, TNS           -1.239, -142.006 ns     -0.917, -76.422 ns
+placement ACS loops            fwd -1.239, acq -0.534, fwd -0.262, acq -0.585,
+                               bwd -0.856 ns           bwd -0.583 ns
+placement design area          1,391,997 um2           1,375,029 um2
+front-end band density         43.7%                   37.4%
+tree setup, TNS                -0.825, -113.138 ns     -1.018, -61.873 ns
+tree hold, fast                +0.041 ns               +0.040 ns
+tree design area               1,464,481 um2           1,443,673 um2
+global route                   18 min 45 s, 3          4 min 55 s, 0
+                               overflowed edges        overflowed edges
+after slew repair (routed      -1.508, -151.459 ns;    -0.973, -97.212 ns;
+estimates), setup and TNS;     hold -0.365 ns          hold -0.596 ns
+hold fast
+end of the stage               -1.535 ns, hold         see the runs table
+                               +0.033 ns fast,
+                               1,474,440 um2
+============================== ======================= =======================
+
+Placement, tree and global-route figures are read with the slow corner's
+scaled estimates. The floorplan check passed on both placed databases
+(every pin-row register within 33 um of its pin). The screen moved the
+forward branch metric's logic out of the pin row but took the forward ACS
+loop's cone with it, and the denser band next to the row then cost the
+global router its extra iterations. The screen was taken out of the flow;
+passE goes on to detailed routing. The thread count differs between the
+two runs because passE was started beside passD on the remaining cores;
+that difference alone was not measured.
 
 Keep-wiring routed ECO (ecoT)
 -----------------------------
