@@ -210,7 +210,8 @@ The first session places the cells and edits the netlist:
    slew repair at global routing the screened layout read -1.508 ns and
    the unscreened one -0.973 ns. Both came from the same synthesized
    netlist; the screened one was built at ``THREADS=8`` and the unscreened
-   one at ``THREADS=6`` (run record "Global-route repair and the forward
+   one at ``THREADS=6``, whose placement a run at ``THREADS=8`` repeated to
+   the last digit (run record "Global-route repair and the forward
    pin row").
 #. The scan chains are stitched. Chains 0 to 6 take the flops on ``clk`` in
    seven vertical bands, west to east. Each chain climbs the west half of its

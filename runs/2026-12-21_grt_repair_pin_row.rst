@@ -145,8 +145,11 @@ forward branch metric's logic out of the pin row but took the forward ACS
 loop's cone with it, and the denser band next to the row then cost the
 global router its extra iterations. The screen was taken out of the flow;
 passE goes on to detailed routing. The thread count differs between the
-two runs because passE was started beside passD on the remaining cores;
-that difference alone was not measured.
+two runs because passE was started beside passD on the remaining cores. A
+third run of passE's flow at ``THREADS=8`` (passF, commit b04b931) gave
+passE's placement to the last digit (-0.917 ns, TNS -76.422 ns,
+1,375,029 um2), so the thread count does not explain the difference at
+placement.
 
 Keep-wiring routed ECO (ecoT)
 -----------------------------
