@@ -522,6 +522,15 @@ skew of the earlier order (early leaves for the forward branch metric's
 sample registers) is not applied here; ``early_leaves`` stays in
 ``flow/eco_skew.tcl``.
 
+This order has not yet made a layout. On the route of commit b04b931's
+flow it repaired from -2.448 to -1.141 ns before routing (setup repair
+could only size cells; each rebuffering failed with ``RSZ-0075``) and took
+the wires off 998 nets, and its router then stalled: 9,774 violations
+after the first iteration and 768 after the tenth, nearly all shorts and
+spacing violations against the power straps and ``u_ring_fwd_second`` on
+Metal4 and Metal5 in the forward pin row. It was stopped there (run
+record "Global-route repair and the forward pin row").
+
 Window-start ECO
 ----------------
 

@@ -164,3 +164,79 @@ resized 164 cells (its rebuffering failed with ``RSZ-0075``) and reached
 cell at most 83.9 um, 1,048 nets changed and 913 of them were unrouted
 for the router. Detailed routing had started with no violation at 10% when
 the machine was replaced; the run has no result.
+
+passE through detailed routing and the routed ECO
+-------------------------------------------------
+
+passE (commit b04b931's flow, ``THREADS=6``) went on from the tree:
+
+=================================== ==========================================
+Stage                               Figure
+=================================== ==========================================
+global route, after slew repair     setup -0.973 ns, TNS -97.212 ns (routed
+                                    estimates, slow corner); hold -0.596 ns
+                                    fast on 460 endpoints
+global route, end of the stage      setup -1.358 ns, TNS -162.587 ns; hold
+                                    -0.031 ns fast after 21 resizes and 7 hold
+                                    buffers; 74 + 3 diodes and 83 jumpers for
+                                    antennas; design area 1,455,723 um2
+detailed route                      14,761 violations after the first
+                                    iteration, 0 after the ninth; one antenna
+                                    round (12 diodes) and a clean reroute
+extracted, before the ECO           setup -2.448 ns, TNS -193.647 ns; hold
+(scaled SPEF, ``eco/before_*``)     -0.076 ns fast, -0.063 ns slow
+ECO slew repair                     75 resized, 49 buffers in 139 nets
+ECO setup repair                    -2.109 to -1.141 ns; 194 cells sized up,
+                                    195 pin swaps; every rebuffering failed
+                                    (``RSZ-0075`` on the branch metric's
+                                    carry drivers)
+ECO hold repair                     106 buffers, +0.050 ns fast
+legalization, locked neighbours     max displacement 90.5 um
+nets routed again                   1,153 changed, 998 of them unrouted
+ECO detailed route                  9,774, 1,922, 1,632, 907, 855, 844, 811,
+                                    794, 782, 768 violations in ten
+                                    iterations; stopped
+=================================== ==========================================
+
+The global route's slew repair had read -0.973 ns; the stage's hold repair,
+antenna repair and the legalization after them (cells moved up to 86.9 um)
+took it to -1.358 ns, and detailed routing to -2.448 ns on the scaled
+extraction. That step of 1.1 ns from global to detailed routing is new:
+on the clock-strip pass the two read within 0.01 ns of each other. The
+worst routed path is inside the forward branch metric (``u_bm_fwd``), from
+a sample register to a ``gamma`` register, both on the same gate copy::
+
+    u_trellis_engine.u_bm_fwd.z0b_q[0]_reg/Q (sg13g2_sdfrbpq_1)   3.63
+    place20066/X (sg13g2_buf_8)                                   3.90
+    _45157_/Y (sg13g2_nor2b_1)                                    4.52
+    _45159_/Y (sg13g2_a21oi_1)                                    5.67
+    _45180_/Y (sg13g2_inv_1)                                      7.71
+    _45213_/Y (sg13g2_nand2_1)                                    8.24
+    _45765_/Y (sg13g2_a21oi_2)                                   10.71
+    _45771_/Y (sg13g2_o21ai_1)                                   12.01
+    u_trellis_engine.u_bm_fwd.gamma[75]_reg/D                    12.01
+    data required                                                  9.57
+    slack                                                         -2.45
+
+(22 cells; five of its gates, all of drive 1 or 2, take 0.53 to
+0.83 ns each on their routed wires.) The branch metric is three carry chains in a row
+(the sum or difference of two samples, its negation, the sum of the two
+terms), built as ripple gates of drive 1, and its registers lie in the
+pin row under ``u_ring_fwd_second`` while ``gamma`` feeds the forward ACS
+beside it.
+
+The ECO's router did not converge. Its violations after the fifth
+iteration (``eco/route_drc.rpt-5.rpt``, 844 in all) lay in the forward
+pin row: 829 of them in x 1,200 to 1,800 um, y 700 to 900 um, below and at
+the edge of ``u_ring_fwd_second``. 725 were shorts and 113 spacing
+violations, 705 on Metal4 and 133 on Metal5, with a VSS strap in 358 of
+them, a VDD strap in 314 and the macro's obstruction in others. The 998 nets that
+lost their wires there have to be routed again through the same crowded
+layers beside kept wiring, as in the earlier ECO runs that kept wiring.
+
+No final layout and no sign-off run were made from passE. The run of
+record stays commit 1190d67's. The next changes this points to are the
+branch metric's logic depth (one carry-save stage for the four signed
+samples and one add, in place of three chained adds, proved equal to the
+present form as the ACS was) and an ECO that leaves the forward pin row's
+nets alone unless it must change them.

@@ -46,6 +46,16 @@ window-start ECO rehearsal      sign-off         -1.92    -79.45    -0.423      
 window-start ECO, recorded      sign-off         -1.92    -79.53    -0.423        n/a      0         714,115         1190d67 base, antennas repaired, OPEN, see its record
 eco on global route, run 4      ECO global route -1.642   -169.295  +0.029        6        not run   1,441,333 *     38101d2 with a leaf bug, stopped by DRT-0222, see its record
 eco on global route, run 5      ECO global route -3.896   -220.812  -0.162        6        not run   1,440,533 *     8752a94, detours after repair, stopped, see its record
+grt repair, grtB                global route     -1.762   n/a       +0.040        5        not run   1,447,046 *     c226b67 tree, SPEF setup repair, second global route
+grt repair, grtC                global route     -1.987   n/a       not run       n/a      not run   n/a             c226b67 tree, SPEF setup repair, changed nets routed
+passD, placement                placement        -1.239   -142.006  not run       n/a      not run   1,391,997 *     1d71896, pin-row screen, corner-scaled estimates
+passD, tree                     clock tree       -0.825   -113.138  +0.041        n/a      not run   1,464,481 *     1d71896
+passD, grt                      global route     -1.535   -157.085  +0.033        3        not run   1,474,440 *     1d71896, stopped here, see its record
+passE, placement                placement        -0.917   -76.422   not run       n/a      not run   1,375,029 *     b04b931, no screen (THREADS=6)
+passE, tree                     clock tree       -1.018   -61.873   +0.040        n/a      not run   1,443,673 *     b04b931
+passE, grt                      global route     -1.358   -162.587  -0.031        0        not run   1,455,723 *     b04b931, -0.973 ns before hold repair
+passE, routed                   detailed route   -2.448   -193.647  -0.076        n/a      0         1,455,788 *     b04b931, OpenRCX extraction, scaled
+passE, routed ECO               ECO routing      -1.141   n/a       +0.050        n/a      768       n/a             b04b931, repair before routing, stopped
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports

@@ -46,19 +46,21 @@ phase loop, the outline and the clock trunks' current.
 
 Open: setup and hold, slew on 8 SRAM data pins, the port-register window by
 the project's own 3% script, four pin-row registers outside their fences,
-the revision's sign-off on a base that passes, and release 1.0. The routed ECO now reads sign-off's corner
-capacitance and gives the forward branch metric's sample registers early
-clock leaves, which repaired setup to -0.038 ns before routing. Routing
-along the kept guides did not converge in the forward channel, and the new
-global route that did converge took nets there far round with no repair
-after it, so the final layout is slower than the one before the ECO
-(-1.470 ns at sign-off). A later ECO order (this commit's `flow/eco.tcl`)
-repairs slews and hold on that global route, recentres the port and ECO
-clock leaves and legalizes with every cell free; on its global route the
-floorplan check passed, but the route and its repair routes detoured the
-forward channel further (-3.896 ns on the estimates), so it made no layout
-and the figures here are still those of commit 1190d67 (run record
-"Routed ECO repaired on the global route"). Open items stand in
+the revision's sign-off on a base that passes, and release 1.0. On the
+layout of record the routed ECO had repaired setup to -0.038 ns before
+routing, with early clock leaves for the forward branch metric's sample
+registers, but its new global route of the whole block took nets of the
+forward channel far round with no repair after it, so that layout is slower
+than the one before its ECO (-1.470 ns at sign-off). A full pass of the present
+flow (commit b04b931, at `THREADS=6`)
+placed at -0.917 ns, read -1.358 ns at the end of global routing and
+-2.448 ns on the extraction of its clean detailed route, where the
+forward branch metric's ripple adders on routed wires are the worst paths.
+Its routed ECO, which keeps the route stage's wiring, repaired to
+-1.141 ns before routing, but the router stalled at 768 violations in the
+forward pin row and was stopped, so that pass made no final layout and the
+figures here are still those of commit 1190d67 (run record "Global-route
+repair and the forward pin row"). Open items stand in
 `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run or check | State |
@@ -107,7 +109,8 @@ checks of both revisions (`signoff run signoff/leie_demod.toml --only
 lock,design,bench,coverage,mutants`, and design, bench, coverage and mutants
 of `signoff/leie_demod_eco.toml` on the patched sources), the flow through
 placement with the early sign-off run and the floorplan check, and the scan
-shift simulation. A clean clone of commit 6708ae3 passed in about 31 minutes on a 15-core machine, beside an ECO run.
+shift simulation. A clean clone of commit b04b931 passed in about 25 minutes
+on a 15-core machine, beside a detailed-routing run.
 
 ## Building
 
