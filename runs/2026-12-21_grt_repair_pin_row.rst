@@ -225,6 +225,17 @@ terms), built as ripple gates of drive 1, and its registers lie in the
 pin row under ``u_ring_fwd_second`` while ``gamma`` feeds the forward ACS
 beside it.
 
+``scripts/path_net_lengths.py`` read the route stage's database along
+that path (its 25 cells in path order). The cells lie between x 1,276 and
+1,694 um and y 673 and 730 um, and the path runs west 300 um from the
+sample register and back east past it. Four of its 25 output nets were
+routed 2.4 to 3.8 times their half-perimeter: ``net20066`` (the sample's
+buffer, fanout 3) 378 to 895 um, ``_04415_`` 74 to 286 um, ``_04436_``
+149 to 463 um and ``_04955_`` 108 to 378 um; every other net was routed
+within 1.4 times its half-perimeter. The step from global to detailed
+routing is therefore the detailed router's detours of a few nets in the
+pin row, on a cone that placement had already spread over 400 um.
+
 The ECO's router did not converge. Its violations after the fifth
 iteration (``eco/route_drc.rpt-5.rpt``, 844 in all) lay in the forward
 pin row: 829 of them in x 1,200 to 1,800 um, y 700 to 900 um, below and at
