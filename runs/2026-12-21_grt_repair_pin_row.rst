@@ -219,11 +219,11 @@ a sample register to a ``gamma`` register, both on the same gate copy::
     slack                                                         -2.45
 
 (22 cells; five of its gates, all of drive 1 or 2, take 0.53 to
-0.83 ns each on their routed wires.) The branch metric is three carry chains in a row
-(the sum or difference of two samples, its negation, the sum of the two
-terms), built as ripple gates of drive 1, and its registers lie in the
-pin row under ``u_ring_fwd_second`` while ``gamma`` feeds the forward ACS
-beside it.
+0.83 ns each on their routed wires.) The branch metric adds in three
+steps (the sum or difference of two samples, its sign, the sum of the two
+terms), mapped to Sklansky adders of mostly drive-1 gates. Its sample
+registers capture the ring's outputs in the pin row under
+``u_ring_fwd_second``, and ``gamma`` feeds the forward ACS beside it.
 
 ``scripts/path_net_lengths.py`` read the route stage's database along
 that path (its 25 cells in path order). The cells lie between x 1,276 and
@@ -245,9 +245,29 @@ them, a VDD strap in 314 and the macro's obstruction in others. The 998 nets tha
 lost their wires there have to be routed again through the same crowded
 layers beside kept wiring, as in the earlier ECO runs that kept wiring.
 
+Logic depth is not the cause. A scratch copy of the branch metric that
+sums the four samples, each complemented or not, and the count of negated
+samples as one carry-save tree and one add was proved equal to
+``rtl/branch_metric.sv`` by Yosys (``equiv_make``, ``equiv_simple``,
+``equiv_status -assert``: 213 of 213 cells proven; a copy with one sign
+swapped failed with 80 unproven). Both were synthesized alone with
+the flow's Sklansky adders and ABC delay script (without its don't-use list
+and ABC drive and load settings) and timed by OpenSTA at the slow corner with ideal clocks and no wires:
+
+=================== ============ ============ =========================
+Form                Cells        Path cells   Register to register
+=================== ============ ============ =========================
+present             991          17           3.073 ns arrival
+carry-save          1,288        22           3.020 ns arrival
+=================== ============ ============ =========================
+
+The present form's 3.1 ns grew to 8.4 ns on the placed and routed wires
+above, so the branch metric's paths are set by where its cone is placed
+and how its nets are routed, and the carry-save form was not adopted.
+
 No final layout and no sign-off run were made from passE. The run of
-record stays commit 1190d67's. The next changes this points to are the
-branch metric's logic depth (one carry-save stage for the four signed
-samples and one add, in place of three chained adds, proved equal to the
-present form as the ACS was) and an ECO that leaves the forward pin row's
-nets alone unless it must change them.
+record stays commit 1190d67's. The next changes this points to are a
+placement that keeps each branch metric's cone together beside its
+sample registers (on passE's worst path it spans 400 um of the pin row)
+and an ECO that leaves the forward pin row's nets alone unless it must
+change them.

@@ -55,7 +55,8 @@ than the one before its ECO (-1.470 ns at sign-off). A full pass of the present
 flow (commit b04b931, at `THREADS=6`)
 placed at -0.917 ns, read -1.358 ns at the end of global routing and
 -2.448 ns on the extraction of its clean detailed route, where the
-forward branch metric's ripple adders on routed wires are the worst paths.
+forward branch metric's adders, spread over 400 um of the forward pin row
+and detoured there by the router, are the worst paths.
 Its routed ECO, which keeps the route stage's wiring, repaired to
 -1.141 ns before routing, but the router stalled at 768 violations in the
 forward pin row and was stopped, so that pass made no final layout and the
