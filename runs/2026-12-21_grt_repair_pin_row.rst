@@ -271,3 +271,42 @@ placement that keeps each branch metric's cone together beside its
 sample registers (on passE's worst path it spans 400 um of the pin row)
 and an ECO that leaves the forward pin row's nets alone unless it must
 change them.
+
+Ring word to pin order (passG, not adopted)
+-------------------------------------------
+
+Each ring copy is two macros side by side, the first one west, with their
+data pins in bit order from west to east over 700 um (``B_DOUT[0]`` of
+``u_ring_fwd_first`` at x 483 um, ``B_DOUT[31]`` of ``u_ring_fwd_second``
+at x 1,898 um; the three pairs alike). The branch metric reads four
+bytes of each word, bits 7:0 and 31:24 of the first macro and 15:8 and
+23:16 of the second, so its cone reaches pins from x 483 to 1,757 um. A
+scratch change of ``rtl/trellis_engine.sv`` put those 32 bits on the 16
+pins on each side of the gap between the two macros (bit k of each pair
+of samples on adjacent pins, least significant next to the gap) and undid
+the order on the read side, so that every reader saw the same word.
+``signoff run --only lock,design,bench`` passed (16 of 16 bench items),
+and a copy with one read-side bit taken from the wrong pin failed all 12
+runs at their first LLR pair. The flow of commit 27ec341 placed it
+(passG, ``THREADS=8``); synthesis gave 36,021 logic cells against 36,081.
+Worst setup slack by unit at placement, slow corner (OpenSTA on the
+placed databases with the flow's estimates):
+
+============== ============== ===============
+Unit           passE          passG (pins)
+============== ============== ===============
+``u_bm_fwd``   -0.262 ns      -0.513 ns
+``u_bm_acq``   -0.122 ns      -0.208 ns
+``u_bm_bwd``   +0.101 ns      -1.439 ns
+``u_acs_fwd``  -0.722 ns      -0.883 ns
+``u_acs_acq``  -0.718 ns      -0.317 ns
+``u_acs_bwd``  -0.583 ns      -1.084 ns
+``u_llr_unit`` -0.917 ns      -1.061 ns
+whole block    -0.917 ns,     -1.439 ns,
+               TNS -76.422    TNS -116.046
+============== ============== ===============
+
+Six of the seven units got worse, the backward branch metric most; where
+its cells moved was not measured. The change was judged at placement and
+not kept, and the RTL is unchanged. The floorplan check passed
+on passG's placed database.

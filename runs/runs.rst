@@ -56,6 +56,7 @@ passE, tree                     clock tree       -1.018   -61.873   +0.040      
 passE, grt                      global route     -1.358   -162.587  -0.031        0        not run   1,455,723 *     b04b931, -0.973 ns before hold repair
 passE, routed                   detailed route   -2.448   -193.647  -0.076        n/a      0         1,455,788 *     b04b931, OpenRCX extraction, scaled
 passE, routed ECO               ECO routing      -1.141   n/a       +0.050        n/a      768       n/a             b04b931, repair before routing, stopped
+passG, ring pin order           placement        -1.439   -116.046  not run       n/a      not run   1,390,469 *     27ec341 with scratch RTL, not adopted, see its record
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports
