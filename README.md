@@ -31,7 +31,9 @@ The run of record is `make signoff-base` in a clean checkout of commit
 `SIGNOFF OPEN leie_demod (not signed off): 27 passed; open: slack,
 electrical` with setup -2.058 ns, hold -0.426 ns, cell area 711,940 um2 and
 DRC, LVS, antennas, routing and IR drop clean. The figures below come from
-that run unless a row says otherwise. The window-start revision was made on
+that run unless a row says otherwise. The flow at this commit does not
+make that layout again (its placement, global route and routed ECO have
+changed since); a checkout of commit 1190d67 does. The window-start revision was made on
 the same layout by `make eco-window`, and `signoff run
 signoff/leie_demod_eco.toml --record` on it ended `SIGNOFF OPEN
 leie_demod_eco (not signed off): 27 passed; open: slack, electrical`, open
@@ -51,9 +53,8 @@ layout of record the routed ECO had repaired setup to -0.038 ns before
 routing, with early clock leaves for the forward branch metric's sample
 registers, but its new global route of the whole block took nets of the
 forward channel far round with no repair after it, so that layout is slower
-than the one before its ECO (-1.470 ns at sign-off). A full pass of the present
-flow (commit b04b931, at `THREADS=6`)
-placed at -0.917 ns, read -1.358 ns at the end of global routing and
+than the one before its ECO (-1.470 ns at sign-off). A full pass of the
+present flow (commit b04b931, at `THREADS=6`) placed at -0.917 ns, read -1.358 ns at the end of global routing and
 -2.448 ns on the extraction of its clean detailed route, where the
 forward branch metric's adders, spread over 400 um of the forward pin row
 and detoured there by the router, are the worst paths.
