@@ -475,9 +475,14 @@ layout 0.16 ns worse than sign-off on its worst path (-1.630 against
 The route stage's wires are kept. Every earlier order of this stage gave the
 block a new global route, and each of them detoured nets of the forward pin
 row up to eight times their span and lost the setup that its repair had
-won (run records Routed ECO on sign-off's corner capacitance and Routed ECO
-repaired on the global route). ``flow/eco.tcl`` works in this order, with
-the procedures it shares with the window-start ECO in
+won (run records Routed ECO on sign-off's corner capacitance, Routed ECO
+repaired on the global route and Routed ECO with early sample leaves, where
+a whole-block reroute after this stage's repair read -4.760 ns). The stage
+also changes as few nets of the forward pin row as it can: sizing up the
+forward branch metric's gates there took the wires off 779 nets, and the
+router left 11 Metal5 shorts against the supply straps over
+``u_ring_fwd_second`` after 64 iterations. ``flow/eco.tcl`` works in this
+order, with the procedures it shares with the window-start ECO in
 ``flow/eco_common.tcl``:
 
 1. The two scaled extractions are read. Placement estimates made before
@@ -491,45 +496,46 @@ the procedures it shares with the window-start ECO in
    starts.
 3. Ruled clock nets, if any, lose their rule and their wires, because the
    router drops segments of a ruled net when it writes its route back.
-4. Port and ECO leaves recentred (``recentre_leaves`` in
+4. Useful skew: the forward branch metric's sample registers
+   (``u_bm_fwd.z*_reg``) launch the worst routed paths into ``gamma``,
+   while their inputs from the forward ring's read ports have time to
+   spare. ``early_leaves`` in ``flow/eco_skew.tcl`` gives them leaves
+   0.80 ns ahead of their mean arrival, each with a copy of their clock
+   gate clocked from the free tree (a gated flop can't be clocked earlier
+   than its gate, which sits behind the delay buffers of its branch). On
+   passE's route it made seven leaves for 32 registers.
+5. Port and ECO leaves recentred (``recentre_leaves`` in
    ``flow/eco_skew.tcl``). The tree stage tuned them on placement
    estimates, and the extracted layout of commit 1190d67 clocked the input
    stage's port registers up to 0.37 ns after the register mean, outside
    the window of 3% of the period. A leaf whose sinks lie more than 0.10 ns
    from the mean is hung again, at its gate's copy or at its own input,
    from the output of its own branch that brings it nearest.
-5. ``repair_design`` with 10% slew and load margins, with ``test_mode`` and
-   ``scan_en`` free, and ``repair_timing -setup`` to a margin of 0.05 ns.
-6. ``repair_timing -hold`` to 0.05 ns, with ``scan_en`` and ``test_mode``
+6. ``repair_design`` with 10% slew and load margins, with ``test_mode`` and
+   ``scan_en`` free. Setup is not repaired here, for the reason above.
+7. ``repair_timing -hold`` to 0.05 ns, with ``scan_en`` and ``test_mode``
    free so that the shift paths into SCD are repaired, and paths from the
    two ports set false because sign-off holds them constant. An endpoint
    that hold repair leaves (RSZ-0064) with at least 0.3 ns of setup gets a
    ``sg13g2_dlygate4sd1_1`` of its own. ``eco/timing_repaired.rpt`` holds
    the timing after the edits.
-7. New and resized cells are legalized around the rest, which is locked for
+8. New and resized cells are legalized around the rest, which is locked for
    the legalization.
-8. Every net whose pins changed, or whose cells were added, moved or
+9. Every net whose pins changed, or whose cells were added, moved or
    resized, loses its wires; incremental global routing gives those nets
-   guides, and the detailed router routes them beside the kept wiring.
-   Antenna rounds follow while a net that the route stage did not have
-   breaks a ratio, then fill.
-9. ``eco/eco.rpt`` counts the cells added and changed and the nets routed
-   again. The stage writes its database, then stops on any router violation
-   or new antenna net.
+   guides (it ends with congestion in the forward pin row, ``GRT-0115``),
+   and the detailed router routes them beside the kept wiring. Antenna
+   rounds follow while a net that the route stage did not have breaks a
+   ratio, then fill. Antenna repair there allows congestion: without it,
+   its incremental global route marks the guides congested and the next
+   detailed route stops with ``DRT-0352``. Each detailed route of the stage
+   ends after 30 iterations; nets the router leaves in violation then lose
+   their wires and are routed again, for at most two rounds.
+10. ``eco/eco.rpt`` counts the cells added and changed and the nets routed
+    again. The stage writes its database, then stops on any router violation
+    or new antenna net.
 
-Its timing after the ECO is the final stage's extracted timing. The useful
-skew of the earlier order (early leaves for the forward branch metric's
-sample registers) is not applied here; ``early_leaves`` stays in
-``flow/eco_skew.tcl``.
-
-This order has not yet made a layout. On the route of commit b04b931's
-flow it repaired from -2.448 to -1.141 ns before routing (setup repair
-could only size cells; each rebuffering failed with ``RSZ-0075``) and took
-the wires off 998 nets, and its router then stalled: 9,774 violations
-after the first iteration and 768 after the tenth, nearly all shorts and
-spacing violations against the power straps and ``u_ring_fwd_second`` on
-Metal4 and Metal5 in the forward pin row. It was stopped there (run
-record "Global-route repair and the forward pin row").
+Its timing after the ECO is the final stage's extracted timing.
 
 Window-start ECO
 ----------------

@@ -1,12 +1,13 @@
-# Routed ECO: slews, setup and hold repaired on extracted parasitics, and
-# only the changed nets routed again, next to the route stage's wiring
+# Routed ECO: early clock leaves for the forward branch metric's sample
+# registers, slews and hold repaired on extracted parasitics, and only the
+# changed nets routed again, next to the route stage's wiring
 #
 # The earlier versions of this stage gave the block a new global route. Every
 # one of them detoured nets of the forward channel, up to eight times their
-# span, and lost the setup that repair had won before routing (run record
-# "Routed ECO repaired on the global route"). The route stage's wires are
-# therefore kept: repair before routing now works on global-route parasitics
-# (flow/grt.tcl), so that this stage has only a few cells to change.
+# span, and lost the setup that repair had won before routing (run records
+# "Routed ECO repaired on the global route" and "Routed ECO with early sample
+# leaves"). The route stage's wires are therefore kept, and this stage
+# changes as few nets of the forward pin row as it can.
 source flow/common.tcl
 source flow/route_config.tcl
 source flow/reports.tcl
@@ -57,19 +58,24 @@ unrule_clock_nets $block
 source flow/clock_leaves.tcl
 source flow/eco_skew.tcl
 strip_setup
+early_leaves u_trellis_engine.u_bm_fwd.z*_reg 0.80
 recentre_leaves clk {clkbuf_port_* clkbuf_eco_*} 0.10
 
-# Slews and setup
+# Slews
 # The margins keep the SRAM pins' own limits at the slow corner after routing.
 # Repair skips nets under case analysis, so test_mode and scan_en are freed
 # for the slew repair (the clock gates' test-enable nets).
+# Setup is not repaired here. Sizing up the forward branch metric's gates
+# (198 cells in the forward pin row, -1.798 to -1.204 ns before routing) took
+# the wires off 779 nets there, and the router left 11 to 30 Metal5 shorts
+# against the supply straps over u_ring_fwd_second after 30 to 64 iterations
+# (run record "Routed ECO with early sample leaves"). The early leaves above
+# give the worst paths their time without touching those nets.
 set slew_margin 10
 set cap_margin 10
-set setup_margin 0.05
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin $setup_margin
 
 # Hold, with scan_en and test_mode free so that shift paths into SCD are
 # repaired too. The ports themselves are held constant in both modes, so
@@ -106,9 +112,69 @@ legalize $placed
 check_placement -verbose
 
 # Changed nets lose their wires and are routed again
+# The incremental global route of the changed nets ends with congestion in
+# the forward pin row (GRT-0115), which the detailed router clears. Antenna
+# repair reroutes its nets globally too, and without -allow_congestion it
+# marks the guides congested, so that the next detailed route stops with
+# DRT-0352 (a trial of this stage with a new global route stopped there).
+# Its calls from route_changes therefore allow congestion.
+rename repair_antennas repair_antennas_strict
+proc repair_antennas {args} {
+    repair_antennas_strict {*}$args -allow_congestion
+}
+# A trial of this stage that also sized the forward branch metric's gates
+# reached 12 violations by the 25th router iteration and still had 11 after
+# the 64th, so each detailed route of this stage ends after 30 iterations
+# and leaves the rest to the rounds below.
+rename detailed_route detailed_route_all
+proc detailed_route {args} {
+    detailed_route_all {*}$args -droute_end_iter 30
+}
 lassign [unroute_changed_nets $block $placed $connections] changed_nets rerouted
 global_route -end_incremental -allow_congestion
 lassign [route_changes $out $base_antennas] antenna_new antenna_all
+
+# Nets the router leaves in violation
+# In that trial, on the route of commit b04b931's flow, each of the 11 was a
+# net of the forward branch metric whose Metal5 wire crossed a supply strap
+# over u_ring_fwd_second. Those nets lose their wires, get new guides from
+# incremental global routing, and are routed again, for at most two rounds.
+proc violation_nets {report} {
+    set nets [dict create]
+    if {![file exists $report]} {
+        return {}
+    }
+    foreach {line sources} [regexp -all -inline -line {srcs:(.*)$} [exec cat $report]] {
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+                dict set nets $name 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+set route_args [list -output_drc $out/route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+for {set round 1} {$round <= 2} {incr round} {
+    set names [violation_nets $out/route_drc.rpt]
+    if {![llength $names]} break
+    puts "router violations left on [llength $names] nets, round $round: $names"
+    global_route -start_incremental -allow_congestion
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "router report names net $name, which the database lacks"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_args
+}
 
 write_db $out/$top.odb
 
