@@ -602,9 +602,22 @@ foreach inst [$block getInsts] {
 if {[llength $open_pins]} {
     error "[llength $open_pins] new pins unconnected: [lrange $open_pins 0 9]"
 }
+# Clock sinks per net. Antenna diodes are not sinks: the routed ECO of
+# commit 16d94c0 put four on a leaf of the forward branch metric that has
+# five sinks, and counted as loads they stopped this stage on a net it had
+# not touched.
+proc clock_sinks {net} {
+    set sinks [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::DIODE_CELL} {
+            incr sinks
+        }
+    }
+    return $sinks
+}
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [load_count $net] > $CTS_CLUSTER_SIZE} {
-        error "clock net [$net getName] drives [load_count $net] loads, over the limit of $CTS_CLUSTER_SIZE"
+    if {[$net getSigType] eq "CLOCK" && [clock_sinks $net] > $CTS_CLUSTER_SIZE} {
+        error "clock net [$net getName] drives [clock_sinks $net] sinks, over the limit of $CTS_CLUSTER_SIZE"
     }
 }
 

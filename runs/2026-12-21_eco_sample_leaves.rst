@@ -98,3 +98,84 @@ at 2.96 ns from an early leaf, with two gates on newly detoured nets::
 A new global and detailed route of the whole block detours the forward pin
 row's nets wherever it lands, as in every earlier ECO that routed the
 block again; B is not kept.
+
+A3: keep-wiring with rounds
+---------------------------
+
+A3 repeated A's repair exactly (same figures up to the legalization) and
+routed with the router ended after 30 iterations, antenna repair allowing
+congestion, and the rounds that take the wires off the nets left in
+violation. The first detailed route ended at 30 violations; two antenna
+rounds (29 nets, then 2) each ended their route with 60 to 90 violations
+left. The first round of the five nets left (``_04046_``, ``net20058``,
+``_04071_``, ``_03960_``, ``_04048_``, the same five as in A) went from 335
+to 127 violations and stayed there for ten iterations; the run was
+stopped. Routing those nets again with new guides does not clear them:
+their guides cross the same supply straps.
+
+D: no setup sizing
+------------------
+
+D leaves the pin row's gates as they are and repairs only slews and hold
+after the early leaves: -1.777 ns before routing (TNS -110.962 ns), hold
++0.050 ns, 530 nets changed and 340 of them routed again (legalization
+moved a cell at most 86.9 um). The router went 4,284, 559, 447, 42, 0;
+the antenna round for 30 nets 2,282, 163, 124, 12, 5, 3, 3, 0; a second
+for 5 nets 565, 28, 16, 0; then no antenna net and no violation. The
+stage counted 266 cells added and 75 moved or resized, and wrote the first
+routed ECO database of the present flow.
+
+Its final stage (OpenRCX, scaled) read setup **-3.063 ns** (TNS
+-153.146 ns), hold +0.009 ns fast and +0.037 ns slow, design area
+1,459,333 um2: hold is repaired, and setup is 0.6 ns worse than the route
+stage's -2.448 ns that the ECO started from. The worst path::
+
+    clkbuf_leaf_18_clk_root/X                                     2.54
+    u_trellis_engine.u_bm_fwd.u_step_gate.u_icg_copy_early_5/GCLK 2.81
+    clkbuf_early_5/X (sg13g2_buf_8)                               2.96
+    u_trellis_engine.u_bm_fwd.z0b_q[1]_reg/Q (sg13g2_sdfrbpq_1)   3.45
+    rebuffer23534/X (sg13g2_buf_2)                                4.28
+    _45158_/Y (sg13g2_nor2_1)                                     5.72
+    _45159_/Y (sg13g2_a21oi_2)                                    6.76
+    u_trellis_engine.u_bm_fwd.gamma[75]_reg/D                    12.57
+    clock reconvergence pessimism                                  0.19
+    data required                                                  9.51
+    slack                                                         -3.06
+
+Two causes, read from this path against the ECO's own log:
+
+- The early leaf launched 0.16 ns earlier than before (2.97 against
+  3.12 ns), not 0.80 ns. ``early_leaves`` had hung ``early_5`` on the
+  output of ``clkbuf_leaf_18_clk_root``, which it read at 2.211 ns on the
+  route stage's extraction; once the new gate copy and its wire loaded that
+  net and were routed, the output came at 2.54 ns. Two of the seven leaves
+  (``early_5`` and ``early_6``) could only be hung on leaf outputs at
+  2.21 and 2.30 ns, from which a gate and a buffer cannot reach a target of
+  2.13 ns at all. The launch and capture clocks now also part one level
+  earlier, so clock reconvergence pessimism returns 0.19 ns instead of
+  0.34 ns. The procedure judged its targets on the extraction of nets that
+  its own edits then changed, without wires for the new ones.
+- Two nets of the cone that the slew repair had changed
+  (``rebuffer23534`` into ``_45158_`` and ``_45158_`` into ``_45159_``)
+  were routed again with 1.45 and 1.04 ns of gate delay, where the route
+  stage's path had no gate slower than 0.83 ns.
+
+The floorplan check on D's final database fails on two pin-row registers
+outside their fences (``u_bm_fwd.z0a_i[6]``, 62 um from its pin, and
+``z1b_i[3]``, 91 um), moved by the legalization around locked neighbours;
+all other items pass. The final stage's electrical report still has 25
+slew violations, among them 10 SRAM ``A_DIN`` pins of ``u_ring_fwd_first``
+and ``u_ring_acq_first`` (up to 0.84 ns against 0.60 ns).
+
+What this leaves
+----------------
+
+The keep-wiring order with rounds and congestion-tolerant antenna repair
+routes clean when it leaves the forward branch metric's gates alone, and
+is the committed ``flow/eco.tcl`` (commit 16d94c0). Its early leaves must
+be judged on arrivals that include the loads they add, and hung only where
+a target is reachable; until then they cost more than they give. Setup
+repair that sizes the pin row's gates cannot be routed beside the kept
+wiring, and a new global route of the block puts up to 2.5 ns of gate
+delay on single detoured nets of the pin row, so the cone's placement (spread over 400 um of the forward pin
+row) remains the cause to fix, at placement.

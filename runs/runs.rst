@@ -57,6 +57,10 @@ passE, grt                      global route     -1.358   -162.587  -0.031      
 passE, routed                   detailed route   -2.448   -193.647  -0.076        n/a      0         1,455,788 *     b04b931, OpenRCX extraction, scaled
 passE, routed ECO               ECO routing      -1.141   n/a       +0.050        n/a      768       n/a             b04b931, repair before routing, stopped
 passG, ring pin order           placement        -1.439   -116.046  not run       n/a      not run   1,390,469 *     27ec341 with scratch RTL, not adopted, see its record
+passE ECO A, setup sizing       ECO routing      -1.190   -41.771   +0.050        n/a      11        n/a             early leaves, sizing, kept wiring; stopped at iteration 60
+passE ECO B2, whole reroute     final, extracted -4.760   -152.156  -0.057        6        0         n/a             as A, new global route of the block; not kept
+passE ECO A3, rounds            ECO routing      -1.190   -41.771   +0.050        n/a      127       n/a             as A, router rounds on the nets left; stopped
+passE ECO D, no sizing          final, extracted -3.063   -153.146  +0.009        n/a      0         1,459,333 *     16d94c0, early leaves, slews, hold, see its record
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports
