@@ -535,7 +535,15 @@ order, with the procedures it shares with the window-start ECO in
     again. The stage writes its database, then stops on any router violation
     or new antenna net.
 
-Its timing after the ECO is the final stage's extracted timing.
+Its timing after the ECO is the final stage's extracted timing. On passE's
+route (commit b04b931's flow) this order routed clean, 530 nets changed and
+340 routed again, and its final stage read setup -3.063 ns against the
+route's -2.448 ns, hold +0.009 ns: the early leaves launched 0.16 ns early
+instead of 0.80 ns, because ``early_leaves`` judges its targets on the
+extraction before its own edits and two of the seven leaves could only hang
+on leaf outputs, and two rerouted nets of the branch metric's cone took
+1.45 and 1.04 ns (run record "Routed ECO with early sample leaves"). The
+early leaves need arrivals that include the loads they add before they help.
 
 Window-start ECO
 ----------------

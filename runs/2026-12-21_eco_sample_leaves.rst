@@ -167,6 +167,48 @@ all other items pass. The final stage's electrical report still has 25
 slew violations, among them 10 SRAM ``A_DIN`` pins of ``u_ring_fwd_first``
 and ``u_ring_acq_first`` (up to 0.84 ns against 0.60 ns).
 
+Sign-off of D's layout
+----------------------
+
+``make layout`` and ``make signoff-base`` ran in a clean clone of commit
+95a7dc9 (``THREADS=6``), with a copy of D's build folder; only the GDS was
+made there, every earlier stage matched its stamp. The own checks:
+``loop_cycles``, ``reset_x``, ``acs_equivalence``, ``scan_shift`` (all
+eight chains), ``clock_groups`` (clk port registers within -0.167 ns of
+the mean at the slow corner, -0.080 ns fast, window 0.214 ns) and
+``trunk_current`` (72 trunks, none over) passed; ``floorplan`` failed on
+the two pin-row registers above. The command ended::
+
+    SIGNOFF FAIL leie_demod (not signed off): 26 passed; failed: clocks;
+    open: slack, electrical; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+================================ ==========================================
+Item                             Figure
+================================ ==========================================
+setup, slow corner, func         -2.832 ns, 132 of 6,987 endpoints, TNS
+                                 -128.3 ns; ``u_bm_fwd.z0b_q[1]`` to
+                                 ``gamma[75]``
+hold                             +0.022 ns (met)
+clocks, port skew at slow        0.616 ns against 0.5 ns:
+                                 ``u_config_cdc.core_config[33]`` at
+                                 2.338 ns on the tree stage's leaf
+                                 ``clkbuf_split_57``, mean 2.953 ns
+electrical                       21 pins over slew at the slow corner
+                                 (``u_ring_fwd_second`` ``A_ADDR[5]``
+                                 1.662 ns against 0.595 ns), 9 at the
+                                 typical one, ``B_DOUT[11]`` of the same
+                                 macro 129.7 fF against 64 fF
+cell area, power                 727,946 um2, 121.5 mW
+DRC, LVS, antennas, routing, IR  pass
+================================ ==========================================
+
+Against the run of record (commit 1190d67: setup -2.058 ns, hold
+-0.426 ns, clocks passing, 8 SRAM pin slews) this layout is better on
+hold and on the own port-register script and worse on setup, clocks and
+the SRAM pins, so it does not replace it. The run's ``--record`` figures
+were not committed; ``runs/signoff.csv`` keeps the run of record's.
+
 What this leaves
 ----------------
 

@@ -53,16 +53,27 @@ layout of record the routed ECO had repaired setup to -0.038 ns before
 routing, with early clock leaves for the forward branch metric's sample
 registers, but its new global route of the whole block took nets of the
 forward channel far round with no repair after it, so that layout is slower
-than the one before its ECO (-1.470 ns at sign-off). A full pass of the
-present flow (commit b04b931, at `THREADS=6`) placed at -0.917 ns, read -1.358 ns at the end of global routing and
--2.448 ns on the extraction of its clean detailed route, where the
-forward branch metric's adders, spread over 400 um of the forward pin row
-and detoured there by the router, are the worst paths.
-Its routed ECO, which keeps the route stage's wiring, repaired to
--1.141 ns before routing, but the router stalled at 768 violations in the
-forward pin row and was stopped, so that pass made no final layout and the
-figures here are still those of commit 1190d67 (run record "Global-route
-repair and the forward pin row"). Open items stand in
+than the one before its ECO (-1.470 ns at sign-off).
+
+The present flow now makes a final layout too: passE (commit b04b931's
+flow through the route stage, at `THREADS=6`) through the routed ECO of
+commit 16d94c0, which keeps the route stage's wiring, gives the forward
+branch metric's sample registers early clock leaves and repairs slews and
+hold but not setup. `make signoff-base` in a clean checkout of commit
+95a7dc9 on that layout ended `SIGNOFF FAIL leie_demod (not signed off): 26
+passed; failed: clocks; open: slack, electrical`: setup -2.832 ns (the
+forward branch metric, `z0b_q[1]` to `gamma[75]`), hold +0.022 ns (met),
+one port register of the configuration crossing
+(`u_config_cdc.core_config[33]`, on a leaf of the tree stage) clocked
+0.616 ns before the port registers' mean against sign-off's 0.5 ns, and 21 SRAM pin slews (up to 1.662 ns) and one SRAM
+output load over; the project's own port-register window script passes
+there. Its early leaves launched 0.16 ns earlier instead of 0.80 ns, and
+two rerouted nets of the branch metric's cone took 1.45 and 1.04 ns, so
+the ECO left setup 0.6 ns worse than its input (run record "Routed ECO
+with early sample leaves"). That layout is worse than the layout of record
+on setup, electrical and clocks, so the figures below stay those of
+commit 1190d67, and `runs/signoff.csv` keeps that run's figures.
+Open items stand in
 `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run or check | State |
@@ -111,8 +122,8 @@ checks of both revisions (`signoff run signoff/leie_demod.toml --only
 lock,design,bench,coverage,mutants`, and design, bench, coverage and mutants
 of `signoff/leie_demod_eco.toml` on the patched sources), the flow through
 placement with the early sign-off run and the floorplan check, and the scan
-shift simulation. A clean clone of commit b04b931 passed in about 25 minutes
-on a 15-core machine, beside a detailed-routing run.
+shift simulation. A clean clone of commit 95a7dc9 passed with an empty `HOME` in about
+20 minutes on a 15-core machine, beside a routing and a sign-off run.
 
 ## Building
 
