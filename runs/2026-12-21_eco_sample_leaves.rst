@@ -209,6 +209,37 @@ hold and on the own port-register script and worse on setup, clocks and
 the SRAM pins, so it does not replace it. The run's ``--record`` figures
 were not committed; ``runs/signoff.csv`` keeps the run of record's.
 
+The window-start revision on D's layout
+---------------------------------------
+
+``make eco-window`` and ``make signoff-eco`` then ran in the same clean
+clone. The first ``make eco-window`` stopped on its own last check: a
+clock net of the base driving 9 loads against 8, four of them antenna
+diodes that D's antenna repair had put on a forward branch-metric leaf.
+The check now counts clock sinks without diodes (commit 95a7dc9; with a
+limit of 5 the same count finds 332 nets over on this base). The ECO then
+routed clean after antenna rounds (7 nets, then none) and
+``scripts/eco_count.py`` counted 129 cells added (19 flops, 13 diodes,
+7 hold cells, the rest gates and buffers), 2 resized, 0 moved, 12 removed
+(limits 150 and 300). The scan shift passed on all eight chains; the
+floorplan check failed on the base's two pin-row registers. The command
+ended::
+
+    SIGNOFF FAIL leie_demod_eco (not signed off): 26 passed; failed:
+    frozen, clocks; open: slack, electrical; not applicable: rebuilt,
+    levels, faults, record
+
+Equiv and rtl 6 of 6, gatesim 24 of 24, coverage 35 of 35, antenna, DRC,
+LVS and IR passed. Setup -2.91 ns (the base's path), hold +0.022 ns, cell
+area 730,060 um2, 121.65 mW. ``frozen`` failed on two added clock cells,
+``clkbuf_delay_eco_acs_west_2`` and ``_3``: on this base the reserved leaf
+has three delay buffers without sinks, and the exception named only the
+first. The exception now names them by pattern (commit d63418d), and
+``signoff run signoff/leie_demod_eco.toml --only frozen`` on the same
+build then passed 7 of 7; the whole command was not run again. ``clocks``
+failed on the base's port skew (0.613 ns), which now has a pending row for
+the revision too.
+
 What this leaves
 ----------------
 

@@ -62,6 +62,7 @@ passE ECO B2, whole reroute     final, extracted -4.760   -152.156  -0.057      
 passE ECO A3, rounds            ECO routing      -1.190   -41.771   +0.050        n/a      127       n/a             as A, router rounds on the nets left; stopped
 passE ECO D, no sizing          final, extracted -3.063   -153.146  +0.009        n/a      0         1,459,333 *     16d94c0, early leaves, slews, hold, see its record
 passE ECO D (sign-off)          sign-off         -2.832   -128.3    +0.022        n/a      0         727,946         95a7dc9 make signoff-base, FAIL (clocks), see its record
+window ECO on D (sign-off)      sign-off         -2.91    -124.7    +0.022        n/a      0         730,060         95a7dc9 make signoff-eco, FAIL (frozen, clocks)
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports

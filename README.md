@@ -72,7 +72,15 @@ two rerouted nets of the branch metric's cone took 1.45 and 1.04 ns, so
 the ECO left setup 0.6 ns worse than its input (run record "Routed ECO
 with early sample leaves"). That layout is worse than the layout of record
 on setup, electrical and clocks, so the figures below stay those of
-commit 1190d67, and `runs/signoff.csv` keeps that run's figures.
+commit 1190d67, and `runs/signoff.csv` keeps that run's figures. In the
+same clean clone `make signoff-eco` then made the window-start revision on
+that layout (129 cells added, 2 resized, routed clean) and ended `SIGNOFF
+FAIL leie_demod_eco`: failed frozen (two delay buffers of the reserved
+leaf that the exception did not name; fixed in commit d63418d, after
+which `--only frozen` passes) and clocks (the base's port skew); equiv,
+rtl, gatesim, coverage, DRC, LVS and antennas pass. The two halves of
+`make signoff` have so run one after the other from a clean checkout, not
+yet as one `make signoff`.
 Open items stand in
 `signoff/pending` with their figures.
 
