@@ -39,7 +39,8 @@ signoff/leie_demod_eco.toml --record` on it ended `SIGNOFF OPEN
 leie_demod_eco (not signed off): 27 passed; open: slack, electrical`, open
 only on the base's items. `make signoff` as a whole has not run from a
 clean checkout. The hand-off views of both revisions build (`make
-views-base`, `make views-eco`) and pass their checks.
+views-base`, `make views-eco`) and pass their checks on that layout; they
+were not built on the present flow's layout.
 
 Closed: DRC, LVS, antennas and routing, IR drop, clock-pin slew and the
 port-register window by sign-off's clocks check, load, fanout and port
