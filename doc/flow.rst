@@ -200,19 +200,25 @@ The first session places the cells and edits the netlist:
    global-route layer adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
    on Metal4 and Metal5. Timing-driven placement pulls the critical nets
    together and buffers them on the way (about 1,900 buffers).
-#. The pin rows are not screened. A partial blockage that held each pin
-   row to 50% during global placement (tried at commit 1d71896) lowered the
-   forward pin row's 50 um tiles from 82-91% to 77-86%, but it pushed the
-   forward ACS loop's logic away from its macro: the loop read -1.239 ns
-   at placement against -0.262 ns without the screen, and the global route
-   of that layout needed 100 extra congestion iterations (18.8 minutes,
-   3 overflowed edges) against 4.9 minutes and none without it. After the
-   slew repair at global routing the screened layout read -1.508 ns and
-   the unscreened one -0.973 ns. Both came from the same synthesized
-   netlist; the screened one was built at ``THREADS=8`` and the unscreened
-   one at ``THREADS=6``, whose placement a run at ``THREADS=8`` repeated to
-   the last digit (run record "Global-route repair and the forward
-   pin row").
+#. The pin rows are screened. A partial blockage holds each pin-row fence
+   to 50% during global placement and is taken off after it
+   (``PIN_ROW_SCREEN_DENSITY`` in ``flow/global_place.tcl``). Without it
+   the forward branch metric's logic filled the 50 um row under the forward
+   ring copies (its nets held three quarters of the row's global-route
+   guides), and the detailed router detoured its nets there up to 3.8
+   times their span: passE, built without the screen, read -1.358 ns at
+   the end of global routing and -2.448 ns on its routed extraction. The
+   screen costs at placement and global routing: the forward ACS loop read
+   -1.239 ns at placement against -0.262 ns without it, and the global
+   route needed 100 extra congestion iterations (18.8 minutes, 3 overflowed
+   edges, against 4.9 minutes and none) and ended at -1.535 ns against
+   -1.358 ns. Routed, the same screened layout (passD) read -1.021 ns on
+   its extraction, 1.43 ns better than passE, with its worst path in the
+   matched filter, not in the pin row (run records "Global-route repair and
+   the forward pin row" and "Pin-row screen routed, chain ends and delay
+   cells in the routed ECO"). It was taken out at commit b04b931 on the
+   placement and global-route figures alone, and put back once it was
+   routed.
 #. The scan chains are stitched. Chains 0 to 6 take the flops on ``clk`` in
    seven vertical bands, west to east. Each chain climbs the west half of its
    band and comes back down the east half, so it starts and ends near the
@@ -496,54 +502,69 @@ order, with the procedures it shares with the window-start ECO in
    starts.
 3. Ruled clock nets, if any, lose their rule and their wires, because the
    router drops segments of a ruled net when it writes its route back.
-4. Useful skew: the forward branch metric's sample registers
-   (``u_bm_fwd.z*_reg``) launch the worst routed paths into ``gamma``,
-   while their inputs from the forward ring's read ports have time to
-   spare. ``early_leaves`` in ``flow/eco_skew.tcl`` gives them leaves
-   0.80 ns ahead of their mean arrival, each with a copy of their clock
-   gate clocked from the free tree (a gated flop can't be clocked earlier
-   than its gate, which sits behind the delay buffers of its branch). On
-   passE's route it made seven leaves for 32 registers.
-5. Port and ECO leaves recentred (``recentre_leaves`` in
+4. Port and ECO leaves recentred (``recentre_leaves`` in
    ``flow/eco_skew.tcl``). The tree stage tuned them on placement
    estimates, and the extracted layout of commit 1190d67 clocked the input
    stage's port registers up to 0.37 ns after the register mean, outside
    the window of 3% of the period. A leaf whose sinks lie more than 0.10 ns
    from the mean is hung again, at its gate's copy or at its own input,
    from the output of its own branch that brings it nearest.
-6. ``repair_design`` with 10% slew and load margins, with ``test_mode`` and
+5. Scan chain ends recentred (``recentre_chain_ends``). Sign-off counts
+   the first and last flop of each ``clk`` chain among the port registers,
+   because ``scan_in`` and ``scan_out`` are ports timed against ``clk``,
+   and the tree stage gave them no port leaf: on the layout of commit
+   95a7dc9 the last flop of chain 0, ``u_config_cdc.core_config[33]``, was
+   clocked 0.616 ns before the register mean with its whole gated bank,
+   over sign-off's 0.5 ns. A chain end more than 0.40 ns from the mean has
+   its clock gate (or, on the free tree, its leaf) hung from the output of
+   the gate's own branch that brings it nearest; every register below that
+   gate moves with it, so smaller offsets are left.
+6. The pin-row fences' members (capture flops and ties) are marked
+   do-not-touch for the repairs: on the layout of commit 95a7dc9 repair had
+   sized up a sample register, and legalization around its locked
+   neighbours put it 91 um from its pin, where its SRAM output's load rose
+   to 129.7 fF against 64 fF.
+7. ``repair_design`` with 10% slew and load margins, with ``test_mode`` and
    ``scan_en`` free. Setup is not repaired here, for the reason above.
-7. ``repair_timing -hold`` to 0.05 ns, with ``scan_en`` and ``test_mode``
+8. ``repair_timing -hold`` to 0.05 ns, with ``scan_en`` and ``test_mode``
    free so that the shift paths into SCD are repaired, and paths from the
    two ports set false because sign-off holds them constant. An endpoint
    that hold repair leaves (RSZ-0064) with at least 0.3 ns of setup gets a
-   ``sg13g2_dlygate4sd1_1`` of its own. ``eco/timing_repaired.rpt`` holds
-   the timing after the edits.
-8. New and resized cells are legalized around the rest, which is locked for
-   the legalization.
-9. Every net whose pins changed, or whose cells were added, moved or
-   resized, loses its wires; incremental global routing gives those nets
-   guides (it ends with congestion in the forward pin row, ``GRT-0115``),
-   and the detailed router routes them beside the kept wiring. Antenna
-   rounds follow while a net that the route stage did not have breaks a
-   ratio, then fill. Antenna repair there allows congestion: without it,
-   its incremental global route marks the guides congested and the next
-   detailed route stops with ``DRT-0352``. Each detailed route of the stage
-   ends after 30 iterations; nets the router leaves in violation then lose
-   their wires and are routed again, for at most two rounds.
-10. ``eco/eco.rpt`` counts the cells added and changed and the nets routed
+   ``sg13g2_dlygate4sd1_1`` of its own.
+9. ``repair_design`` again, with the delay cells barred and those in place
+   marked do-not-touch (the resizer counts a delay cell and a buffer as
+   equivalent). A delay cell is a weak driver: on the layout of commit
+   95a7dc9 two that hold repair had put on SRAM address nets drove their
+   350 um wires to ``u_ring_fwd_second``'s ``A_ADDR[5]`` and ``B_ADDR[0]``
+   at 1.66 and 1.43 ns, against the SRAM's 0.595 ns. ``eco/timing_repaired.rpt``
+   holds the timing after the edits.
+10. New and resized cells are legalized around the rest, which is locked for
+    the legalization.
+11. Every net whose pins changed, or whose cells were added, moved or
+    resized, loses its wires; incremental global routing gives those nets
+    guides (it ends with congestion in the forward pin row, ``GRT-0115``),
+    and the detailed router routes them beside the kept wiring. Antenna
+    rounds follow while a net that the route stage did not have breaks a
+    ratio, then fill. Antenna repair there allows congestion: without it,
+    its incremental global route marks the guides congested and the next
+    detailed route stops with ``DRT-0352``. Each detailed route of the stage
+    ends after 30 iterations; nets the router leaves in violation then lose
+    their wires and are routed again, for at most two rounds.
+12. ``eco/eco.rpt`` counts the cells added and changed and the nets routed
     again. The stage writes its database, then stops on any router violation
     or new antenna net.
 
-Its timing after the ECO is the final stage's extracted timing. On passE's
-route (commit b04b931's flow) this order routed clean, 530 nets changed and
-340 routed again, and its final stage read setup -3.063 ns against the
-route's -2.448 ns, hold +0.009 ns: the early leaves launched 0.16 ns early
-instead of 0.80 ns, because ``early_leaves`` judges its targets on the
-extraction before its own edits and two of the seven leaves could only hang
-on leaf outputs, and two rerouted nets of the branch metric's cone took
-1.45 and 1.04 ns (run record "Routed ECO with early sample leaves"). The
-early leaves need arrivals that include the loads they add before they help.
+The stage gave no early leaves to the forward branch metric's sample
+registers any more. The order of commit 16d94c0 did, 0.80 ns ahead of their
+mean, each with a copy of their clock gate clocked from the free tree. On
+passE's route it routed clean (530 nets changed, 340 routed again), and its
+final stage read setup -3.063 ns against the route's -2.448 ns, hold
++0.009 ns: the early leaves launched 0.16 ns early instead of 0.80 ns,
+because ``early_leaves`` judged its targets on the extraction before its own
+edits, clock reconvergence pessimism on those paths fell from 0.34 to
+0.19 ns, and two rerouted nets of the branch metric's cone took 1.45 and
+1.04 ns (run record "Routed ECO with early sample leaves").
+``early_leaves`` stays in ``flow/eco_skew.tcl`` unused.
 
 Window-start ECO
 ----------------

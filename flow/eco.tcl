@@ -1,6 +1,6 @@
-# Routed ECO: early clock leaves for the forward branch metric's sample
-# registers, slews and hold repaired on extracted parasitics, and only the
-# changed nets routed again, next to the route stage's wiring
+# Routed ECO: port leaves and scan chain ends recentred, slews and hold
+# repaired on extracted parasitics, and only the changed nets routed again,
+# next to the route stage's wiring
 #
 # The earlier versions of this stage gave the block a new global route. Every
 # one of them detoured nets of the forward channel, up to eight times their
@@ -58,8 +58,25 @@ unrule_clock_nets $block
 source flow/clock_leaves.tcl
 source flow/eco_skew.tcl
 strip_setup
-early_leaves u_trellis_engine.u_bm_fwd.z*_reg 0.80
 recentre_leaves clk {clkbuf_port_* clkbuf_eco_*} 0.10
+recentre_chain_ends clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} 0.40 {clkbuf_port_* clkbuf_eco_*}
+
+# No early leaves
+# An earlier version of this stage gave the forward branch metric's sample
+# registers leaves 0.80 ns early. Their targets were read before the leaves'
+# own load was added, so they launched only 0.16 ns early, and clock
+# reconvergence pessimism on those paths fell from 0.34 to 0.19 ns, so that
+# they gained nothing (run record "Routed ECO with early sample leaves").
+
+# Capture flops stay at their pins
+# Repair sized up a sample register of the forward pin row, and legalization
+# around its locked neighbours then put it 91 um from its pin, where its SRAM
+# output's load rose to 129.7 fF against 64 fF (layout of commit 95a7dc9).
+# The pin-row fences' members get their own masters back after the repairs
+# (below), so that they are locked where they are. Marked do-not-touch
+# instead, they stopped repair_design with RSZ-3006 on a sample register's
+# output net.
 
 # Slews
 # The margins keep the SRAM pins' own limits at the slow corner after routing.
@@ -69,8 +86,7 @@ recentre_leaves clk {clkbuf_port_* clkbuf_eco_*} 0.10
 # (198 cells in the forward pin row, -1.798 to -1.204 ns before routing) took
 # the wires off 779 nets there, and the router left 11 to 30 Metal5 shorts
 # against the supply straps over u_ring_fwd_second after 30 to 64 iterations
-# (run record "Routed ECO with early sample leaves"). The early leaves above
-# give the worst paths their time without touching those nets.
+# (run record "Routed ECO with early sample leaves").
 set slew_margin 10
 set cap_margin 10
 unset_case_analysis [get_ports {test_mode scan_en}]
@@ -102,6 +118,51 @@ foreach line [split [exec cat $out/hold_left.rpt] \n] {
 puts "hold endpoints mended with a delay cell: $mended"
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 set_dont_use $HOLD_CELLS
+
+# Delay cells on SRAM inputs go to the pin row
+# A delay cell is a weak driver. On the layout of commit 95a7dc9 two that
+# hold repair had put next to their registers drove 350 um wires to
+# u_ring_fwd_second's A_ADDR[5] and B_ADDR[0] at 1.66 and 1.43 ns, against
+# the SRAM's 0.595 ns. The plan keeps a macro's hold buffers in its pin row,
+# so each new delay cell that drives a macro pin joins that macro's pin-row
+# fence at the point nearest the pin, and the stronger driver before it
+# takes the long wire. A slew repair after hold repair cannot do it here: on
+# the routed parasitics it found the violations and inserted nothing.
+set set_aside 0
+foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]] || [[$inst getMaster] getName] ni $HOLD_CELLS} continue
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        set macro [$iterm getInst]
+        if {![[$macro getMaster] isBlock]} continue
+        set region [$block findRegion "pin_row_[string map {. _ / _} [$macro getName]]"]
+        if {$region eq "NULL"} {
+            error "no pin-row fence for [$macro getName]"
+        }
+        set pin [$iterm getBBox]
+        set fence [lindex [$region getBoundaries] 0]
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$fence xMin]), [$fence xMax] - $width)}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$fence yMin]), [$fence yMax] - $height)}]
+        $inst setLocation $x $y
+        $region addInst $inst
+        incr set_aside
+        break
+    }
+}
+puts "delay cells moved to their SRAM pin's row: $set_aside"
+
+# Pin-row members back to their own masters
+set restored 0
+foreach inst [$block getInsts] {
+    if {[$inst getRegion] eq "NULL" || ![dict exists $placed [$inst getName]]} continue
+    set master [lindex [dict get $placed [$inst getName]] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr restored
+    }
+}
+puts "pin-row members given their own masters back: $restored"
 
 # Timing after the edits, on extraction and the changed nets' estimates
 report_stage $out

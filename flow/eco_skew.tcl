@@ -105,7 +105,6 @@ proc early_leaves {pattern offset} {
 # Arrivals are read on the parasitics loaded when it is called.
 proc recentre_leaves {clock patterns tolerance} {
     set block [ord::get_db_block]
-    set reach [expr {$::CLOCK_LEAF_REACH * [$block getDbUnitsPerMicron]}]
     set target [mean_clock_arrival $clock slow]
     set moved 0
     foreach buffer [$block getInsts] {
@@ -131,33 +130,96 @@ proc recentre_leaves {clock patterns tolerance} {
             }
             set pin [[$feeder getInst] findITerm CLK]
         }
-        set delta [expr {$arrival - [slow_arrival [pin_name $pin]]}]
-        set below [clock_descendants [$pin getInst]]
-        lassign [$pin getAvgXY] found x y
-        set best ""
-        dict set below [$pin getInst] 1
-        foreach driver [branch_drivers [clock_source $pin]] {
-            if {[dict exists $below [$driver getInst]] || [crosses $driver $x $y]} continue
-            if {[lsearch -exact [lmap pattern $patterns {string match $pattern [[$driver getInst] getName]}] 1] >= 0} continue
-            lassign [$driver getAvgXY] found xd yd
-            if {abs($xd - $x) + abs($yd - $y) > $reach} continue
-            set error [expr {abs([slow_arrival [pin_name $driver]] + $delta - $target)}]
-            if {$best eq "" || $error < [lindex $best 0]} {
-                set best [list $error $driver]
-            }
-        }
-        if {$best eq "" || [lindex $best 0] >= abs($arrival - $target)} {
-            puts [format "leaf %s: %.3f ns for %.3f ns, no nearer output on its branch, left" $name $arrival $target]
-            continue
-        }
-        set driver [lindex $best 1]
-        set old [$pin getNet]
-        $pin disconnect
-        $pin connect [$driver getNet]
-        remove_unloaded $old
-        incr moved
-        puts [format "leaf %s: %.3f ns for %.3f ns, %s hung from %s (%.3f ns expected)" $name $arrival $target \
-            [pin_name $pin] [pin_name $driver] [expr {[slow_arrival [pin_name $driver]] + $delta}]]
+        incr moved [hang_nearer $pin $arrival $target $patterns "leaf $name"]
     }
     return $moved
+}
+
+# The clock pin (a leaf's input or a gate's clock) hung again from the output
+# of its own branch that brings arrival, the arrival it now gives below it,
+# nearest the target, within reach and never across a strip, nor from below
+# itself or from a leaf that matches one of the patterns. Returns 1 if moved.
+proc hang_nearer {pin arrival target patterns label} {
+    set block [ord::get_db_block]
+    set reach [expr {$::CLOCK_LEAF_REACH * [$block getDbUnitsPerMicron]}]
+    set delta [expr {$arrival - [slow_arrival [pin_name $pin]]}]
+    set below [clock_descendants [$pin getInst]]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    dict set below [$pin getInst] 1
+    foreach driver [branch_drivers [clock_source $pin]] {
+        if {[dict exists $below [$driver getInst]] || [crosses $driver $x $y]} continue
+        if {[lsearch -exact [lmap pattern $patterns {string match $pattern [[$driver getInst] getName]}] 1] >= 0} continue
+        lassign [$driver getAvgXY] found xd yd
+        if {abs($xd - $x) + abs($yd - $y) > $reach} continue
+        set error [expr {abs([slow_arrival [pin_name $driver]] + $delta - $target)}]
+        if {$best eq "" || $error < [lindex $best 0]} {
+            set best [list $error $driver]
+        }
+    }
+    if {$best eq "" || [lindex $best 0] >= abs($arrival - $target)} {
+        puts [format "%s: %.3f ns for %.3f ns, no nearer output on its branch, left" $label $arrival $target]
+        return 0
+    }
+    set driver [lindex $best 1]
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect [$driver getNet]
+    remove_unloaded $old
+    puts [format "%s: %.3f ns for %.3f ns, %s hung from %s (%.3f ns expected)" $label $arrival $target \
+        [pin_name $pin] [pin_name $driver] [expr {[slow_arrival [pin_name $driver]] + $delta}]]
+    return 1
+}
+
+# Scan chain ends off the register mean
+# Sign-off counts the first and last flop of each chain among the port
+# registers, since scan_in and scan_out are ports timed against clk, and
+# the tree stage gave them no port leaf: on the layout of commit 95a7dc9 the
+# last flop of chain 0, u_config_cdc.core_config[33], sat 0.616 ns before
+# the mean with its whole gated bank. A chain end further than tolerance (ns)
+# from the register mean has its clock gate (or, on the free tree, its leaf)
+# hung from the output of the gate's own branch that brings it nearest.
+# Every register below that gate moves with it.
+proc recentre_chain_ends {clock ports tolerance patterns} {
+    set block [ord::get_db_block]
+    set target [mean_clock_arrival $clock slow]
+    set ends {}
+    foreach port [get_ports $ports] {
+        foreach pin [concat [get_fanout -from $port -endpoints_only -flat] [get_fanin -to $port -startpoints_only -flat]] {
+            set name [string map {"\[" "\\[" "\]" "\\]"} [file dirname [get_full_name $pin]]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+            lappend ends $inst
+        }
+    }
+    if {![llength $ends]} {
+        error "chain ends: no register on $ports"
+    }
+    set moved 0
+    set seen [dict create]
+    foreach inst [lsort -unique $ends] {
+        set clock_pin [$inst findITerm CLK]
+        if {[clock_name_of_pin $clock_pin] ne $clock} continue
+        set arrival [slow_arrival [pin_name $clock_pin]]
+        if {abs($arrival - $target) <= $tolerance} continue
+        set source [clock_source $clock_pin]
+        if {[string match *dbNet* $source]} {
+            set pin [[[$clock_pin getNet] getFirstOutput] getInst]
+            set pin [$pin findITerm A]
+        } else {
+            set pin [[$source getInst] findITerm CLK]
+        }
+        if {[dict exists $seen [pin_name $pin]]} continue
+        dict set seen [pin_name $pin] 1
+        incr moved [hang_nearer $pin $arrival $target $patterns "chain end [$inst getName]"]
+    }
+    return $moved
+}
+
+proc clock_name_of_pin {iterm} {
+    set pin [sta::find_pin [pin_name $iterm]]
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        return $clock
+    }
+    return ""
 }

@@ -20,8 +20,35 @@ foreach {layer adjustment} $LAYER_ADJUSTMENT {
 set_dont_use [concat $DONT_USE $REPAIR_DONT_USE]
 set_max_transition $MAX_TRANSITION [current_design]
 
+# Density screen over the pin rows
+# (kept here rather than in flow/config.tcl, whose change reruns synthesis)
+set PIN_ROW_SCREEN_DENSITY 50
+# The pin rows drew their macros' read logic and the repair buffers after it
+# to 86 to 91% in 50 um tiles under the forward ring copies (clock-strip pass),
+# where global routing then detoured the forward channel's nets. A partial
+# blockage holds global placement to PIN_ROW_SCREEN_DENSITY percent there, so
+# that repair finds room beside the pins. It is taken off again after global
+# placement, so that legalization and repair see the rows as before.
+set block [ord::get_db_block]
+set screens {}
+foreach region [$block getRegions] {
+    if {![string match pin_row_* [$region getName]]} continue
+    foreach box [$region getBoundaries] {
+        set screen [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        $screen setMaxDensity $PIN_ROW_SCREEN_DENSITY
+        lappend screens $screen
+    }
+}
+if {![llength $screens]} {
+    error "no pin-row fence to screen"
+}
+puts "density screens: [llength $screens] pin rows at $PIN_ROW_SCREEN_DENSITY%"
+
 # Global placement
 global_placement -routability_driven -timing_driven -density $PLACE_DENSITY -pad_left 1 -pad_right 1
+foreach screen $screens {
+    odb::dbBlockage_destroy $screen
+}
 
 # Scan chains by placement
 source flow/scan_stitch.tcl
