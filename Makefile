@@ -78,7 +78,7 @@ $(BUILD)/route/inputs.sha: $(GRT) FORCE
 
 $(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ROUTE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/common.tcl flow/extract.tcl flow/rc_corners.tcl flow/strips.tcl flow/clock_leaves.tcl flow/eco_skew.tcl flow/eco_common.tcl flow/eco.tcl constraints/func.sdc "=$(THREADS)"
+	@$(STAMP) $@ $(ROUTE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/common.tcl flow/extract.tcl flow/rc_corners.tcl flow/strips.tcl flow/clock_leaves.tcl flow/eco_skew.tcl flow/eco_scan.tcl flow/eco_common.tcl flow/eco.tcl constraints/func.sdc "=$(THREADS)"
 
 $(BUILD)/final/inputs.sha: $(ECO) FORCE
 	@mkdir -p $(@D)
