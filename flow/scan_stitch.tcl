@@ -80,14 +80,25 @@ foreach flops $chains {
         error "scan chain $chain has no flop"
     }
 
-    # A chain must not end on a synchronizer's first stage
-    set last [lindex $flops end 2]
-    foreach pattern $SYNC_FIRST_STAGE {
-        if {[string match $pattern [$last getName]]} {
-            set flops [linsert [lrange $flops 0 end-1] end-1 [lindex $flops end]]
-            break
+    # A chain must not end on a synchronizer's first stage. The last flop
+    # that is none moves to the end. (Swapping the last two alone left
+    # chain 1 of passD on u_config_cdc.u_apb_reset_seen's first stage behind
+    # u_core_reset's.)
+    set index [expr {[llength $flops] - 1}]
+    while {$index >= 0} {
+        set first_stage 0
+        foreach pattern $SYNC_FIRST_STAGE {
+            if {[string match $pattern [[lindex $flops $index 2] getName]]} {
+                set first_stage 1
+            }
         }
+        if {!$first_stage} break
+        incr index -1
     }
+    if {$index < 0} {
+        error "scan chain $chain: every flop is a synchronizer's first stage"
+    }
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 
     set previous [port_net "scan_in\[$chain\]"]
     foreach flop $flops {
