@@ -144,8 +144,12 @@ turned into a directed test and run on the design as it then stood.
        (backward +0.035 ns, acquisition -0.005 ns, forward -0.958 ns). With
        each ACS on one clock gate, the loops read -0.006, -0.124 and
        -0.245 ns after the repaired tree of the next pass (run record Clock
-       strips and the run of record). No sign-off run on either layout, so
-       the finding stays open. Earlier: the
+       strips and the run of record). On the screened layout of the run of
+       record (commit 9518f86, sign-off setup -0.614 ns) the final
+       extraction of the routed ECO of commit a5f3af0 read the backward loop
+       at -0.610 ns, the forward loop at -0.019 ns and the acquisition loop
+       met (run record Pin-row screen routed, chain ends and delay cells in
+       the routed ECO), so the finding stays open. Earlier: the
        placement groups of the first flow diverged (GPL-0307), and the
        spread backward ACS of the second full pass missed setup at sign-off
        (run record Second full pass).

@@ -222,8 +222,11 @@ The first session places the cells and edits the netlist:
 #. The scan chains are stitched. Chains 0 to 6 take the flops on ``clk`` in
    seven vertical bands, west to east. Each chain climbs the west half of its
    band and comes back down the east half, so it starts and ends near the
-   south test pins. Chain 7 takes the ``apb_clk`` flops the same way. A chain
-   that would end on a synchronizer's first stage swaps its last two flops.
+   south test pins. Chain 7 takes the ``apb_clk`` flops the same way. In a
+   chain that would end on a synchronizer's first stage, the last flop that
+   is none moves to the end (commit c3827aa; before it the last two flops
+   were swapped, which left chain 1 of passD on a first stage, because two
+   first stages came last).
    ``scan_out`` loses its placeholder (a tie cell behind a port buffer) to the
    last flop. Flops of every drive strength are stitched, because the
    timing-driven placer may already have resized some.
@@ -519,11 +522,16 @@ order, with the procedures it shares with the window-start ECO in
    its clock gate (or, on the free tree, its leaf) hung from the output of
    the gate's own branch that brings it nearest; every register below that
    gate moves with it, so smaller offsets are left.
-6. The pin-row fences' members (capture flops and ties) are marked
-   do-not-touch for the repairs: on the layout of commit 95a7dc9 repair had
-   sized up a sample register, and legalization around its locked
-   neighbours put it 91 um from its pin, where its SRAM output's load rose
-   to 129.7 fF against 64 fF.
+6. Scan chain ends mended (``mend_chain_ends`` in ``flow/eco_scan.tcl``).
+   Up to commit c3827aa the placement stage's stitching swapped a chain's
+   last two flops when the last was a synchronizer's first stage; where two
+   first stages came last (chain 1 of passD: ``u_core_reset``'s, then
+   ``u_config_cdc.u_apb_reset_seen``'s) the chain still ended on one, and
+   sign-off's crossings check and the scan shift script failed it. On such
+   a layout the last flop of the chain that is no first stage is moved to
+   its end: three pins change nets (its successor's scan input, its own
+   scan input and the scan output buffer's input). On a layout stitched
+   since, it finds nothing to mend.
 7. ``repair_design`` with 10% slew and load margins, with ``test_mode`` and
    ``scan_en`` free. Setup is not repaired here, for the reason above.
 8. ``repair_timing -hold`` to 0.05 ns, with ``scan_en`` and ``test_mode``
@@ -531,13 +539,22 @@ order, with the procedures it shares with the window-start ECO in
    two ports set false because sign-off holds them constant. An endpoint
    that hold repair leaves (RSZ-0064) with at least 0.3 ns of setup gets a
    ``sg13g2_dlygate4sd1_1`` of its own.
-9. ``repair_design`` again, with the delay cells barred and those in place
-   marked do-not-touch (the resizer counts a delay cell and a buffer as
-   equivalent). A delay cell is a weak driver: on the layout of commit
-   95a7dc9 two that hold repair had put on SRAM address nets drove their
-   350 um wires to ``u_ring_fwd_second``'s ``A_ADDR[5]`` and ``B_ADDR[0]``
-   at 1.66 and 1.43 ns, against the SRAM's 0.595 ns. ``eco/timing_repaired.rpt``
-   holds the timing after the edits.
+9. Each new delay cell that drives a macro pin joins that macro's pin-row
+   fence at the point nearest the pin, so that the stronger driver before
+   it takes the long wire. A delay cell is a weak driver: on the layout of
+   commit 95a7dc9 two that hold repair had put next to their registers
+   drove 350 um wires to ``u_ring_fwd_second``'s ``A_ADDR[5]`` and
+   ``B_ADDR[0]`` at 1.66 and 1.43 ns, against the SRAM's 0.595 ns. A slew
+   repair after hold repair, with the delay cells barred, found 81
+   violations on the routed parasitics and inserted nothing.
+   Pin-row members (capture flops and ties) that repair resized get their
+   own masters back, so that they stay locked where they are: on the
+   layout of commit 95a7dc9 repair had sized up a sample register, and
+   legalization around its locked neighbours put it 91 um from its pin,
+   where its SRAM output's load rose to 129.7 fF against 64 fF. Marked
+   do-not-touch instead, the members stopped ``repair_design`` with
+   ``RSZ-3006``. ``eco/timing_repaired.rpt`` holds the timing after the
+   edits.
 10. New and resized cells are legalized around the rest, which is locked for
     the legalization.
 11. Every net whose pins changed, or whose cells were added, moved or
@@ -565,6 +582,16 @@ edits, clock reconvergence pessimism on those paths fell from 0.34 to
 0.19 ns, and two rerouted nets of the branch metric's cone took 1.45 and
 1.04 ns (run record "Routed ECO with early sample leaves").
 ``early_leaves`` stays in ``flow/eco_skew.tcl`` unused.
+
+On passD's route (the pin-row screen in place, commit 1d71896's flow
+through the route stage, ``THREADS=8``) the order of commit 8950ad9 added
+138 cells, moved or resized 59, changed 327 nets and routed 212 of them
+again, clean, and its final stage read setup -0.836 ns against the route's
+-1.021 ns, hold +0.047 ns. The same order with setup repair by sizing
+(159 cells) read -0.309 ns before routing and -2.597 ns at its final stage
+after routing 581 nets again, so the stage still repairs no setup (run
+record "Pin-row screen routed, chain ends and delay cells in the routed
+ECO").
 
 Window-start ECO
 ----------------

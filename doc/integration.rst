@@ -10,8 +10,12 @@ die 1,916.16 by 1,277.64 um (2.448 mm2). The core's south-west corner is at
 14.88, 11.34 um in the die. Coordinates below are in the die, as the LEF
 abstract gives them.
 
-The layout figures in these notes come from the interim base layout of
-commit 1190d67, which will be built again before delivery. Each figure
+The layout figures in these notes come from the run of record, ``make
+signoff`` in a clean checkout of commit 9518f86 (the screened placement
+through the routed ECO of commit 8950ad9, and the window-start revision
+made on it in that run), and from ``make views-base`` and ``make views-eco``
+run after it in the same checkout. That layout is not signed off (setup and
+electrical items are open) and will change before delivery. Each figure
 names the run that made it.
 
 The block is hardened flat as one level, so the flat timing that a
@@ -41,8 +45,9 @@ Buses run from bit 0 in the order given. Every signal pin is a rectangle
 pins sit beside the output stage at the height of its channel, and the south
 pins sit under the west band because a macro strip reaches the south edge
 east of it. The table was read from the final database of the base layout
-of commit 1190d67, whose LEF view passed its edge check in the ECO
-rehearsal. Pins are placed at floorplan and do not move after it, and the
+of commit 1190d67; the pins do not move after floorplan, and the LEF view of
+the run of record's layout passed the same edge check (178 signal pins on
+their edges, 2 supply pins). Pins are placed at floorplan and do not move after it, and the
 window-start revision keeps them.
 
 Clocks and resets
@@ -101,22 +106,25 @@ corner. Each clock pin (``clk``, ``apb_clk``) has a ``min_clock_tree_path``
 and a ``max_clock_tree_path`` arc, whose rise values are the earliest and
 the latest arrival of the clock's rising edge at a register or SRAM of the
 block. The setup and hold values at the inputs and the clock-to-output
-delays already include this latency. The views of the ECO rehearsal (run
-record Window-start ECO rehearsal), made from the final databases of the
-base layout of commit 1190d67 and of the window-start revision on it, give
-these rise values:
+delays already include this latency. The views made from the final
+databases of the run of record (commit 9518f86) give these rise values, the
+first entry of each arc's table:
 
 =========== ======== ============== ============ ============== ============
 Clock       Corner   Base earliest  Base latest  ECO earliest   ECO latest
                      (ns)           (ns)         (ns)           (ns)
 =========== ======== ============== ============ ============== ============
-``clk``     slow     1.915          3.748        1.913          3.758
-``clk``     typical  1.223          2.400        1.222          2.407
-``clk``     fast     0.848          1.662        0.847          1.667
-``apb_clk`` slow     0.783          1.011        0.782          1.013
-``apb_clk`` typical  0.501          0.647        0.501          0.647
-``apb_clk`` fast     0.342          0.437        0.341          0.437
+``clk``     slow     1.986          3.763        1.986          3.765
+``clk``     typical  1.318          2.407        1.318          2.409
+``clk``     fast     0.946          1.669        0.946          1.670
+``apb_clk`` slow     0.767          1.043        0.769          1.047
+``apb_clk`` typical  0.493          0.672        0.494          0.676
+``apb_clk`` fast     0.338          0.458        0.338          0.463
 =========== ======== ============== ============ ============== ============
+
+Each Liberty view is written in a session of its own with only its corner
+loaded (``flow/views.mk``), so the fast view carries the fast corner's
+clock-to-output.
 
 Whether the models fold the SDC's 0.95 and 1.05 derates into these values
 has not been checked on this layout, so the chip should compare them with
@@ -176,11 +184,10 @@ block's IR figure, which must then be rerun with the real pitch.
 
 The specification's limit for static IR drop inside the block is 3% of the
 supply on each rail (36 mV at 1.2 V). With the sources above, the run of
-record on the layout of commit 1190d67 (run record Routed ECO on sign-off's
-corner capacitance, section Run of record) found 0.065% (0.78 mV) on the
-worse rail at 119 mW, so the block uses about 2% of its share. The
-window-start revision's sign-off in the ECO rehearsal found the same
-0.065%. The figure will be taken again on the delivered layout. The drop
+record (commit 9518f86, run record "Pin-row screen routed, chain ends and
+delay cells in the routed ECO") found 0.080% (0.96 mV) on the worse rail at
+123.6 mW, so the block uses about 3% of its share. The window-start
+revision's sign-off in the same run found the same 0.080%. The figure will be taken again on the delivered layout. The drop
 in the chip's grid up to the crossings adds to the block's and must be
 budgeted by the chip.
 
@@ -214,8 +221,8 @@ each final database traced these chains:
 ============================================= ============== ========= ======
 Layout                                        Chains 0 to 6  Chain 7   Flops
 ============================================= ============== ========= ======
-base, commit 1190d67 (run of record)          422 to 426     260       3,238
-window-start revision on it (ECO rehearsal)   423 to 431     262       3,257
+base, commit 9518f86 (run of record)          422 to 426     260       3,238
+window-start revision on it (same run)        422 to 430     262       3,257
 ============================================= ============== ========= ======
 
 The revision's 19 new flops join the chains of their own clock. How the
@@ -352,20 +359,19 @@ above, each built from its own final database.
 Status of the views
 -------------------
 
-The views of both revisions were made in the ECO rehearsal (run record
-Window-start ECO rehearsal), from the base layout of commit 1190d67 and the
-window-start revision on it. The revision's views were made again after
-its antenna repair, with the same clock insertion to the picosecond. ``make views-base`` took 5.5 minutes
-and ``make views-eco`` 5 minutes at ``THREADS=4``, and every check passed:
+The views of both revisions were made again after the run of record, in
+the same clean checkout of commit 9518f86 and its build folder. ``make
+views-base`` and ``make views-eco`` took about 5 minutes each at
+``THREADS=8``, and every check passed:
 
 =============== ==================================== ====================================
 View            Base                                 Window-start revision
 =============== ==================================== ====================================
 LEF             178 signal pins on their edges,      the same, keep-out free
                 2 supply pins, keep-out free
-netlist         links with 49,620 cells              links with 49,733 cells
-SPEF            49,415 routed nets, 664 drivers      662 drivers without load, each
-                without load, each corner            corner
+netlist         links with 51,561 cells              links with 51,677 cells
+SPEF            every loaded driver annotated, 699   697 drivers without load, each
+                drivers without load, each corner    corner
 Liberty         each at its corner's voltage and     the same
                 temperature, insertion falling
                 from slow to fast
@@ -373,6 +379,7 @@ SDC             ``func`` and ``shift`` read on the   the same
                 netlist, ``check_setup`` clean
 =============== ==================================== ====================================
 
-Both manifests name the flow commit with a ``-dirty`` mark, because
-documents were being edited during the run. The views are to be made again
-on the delivered layout.
+Both manifests name the flow commit with a ``-dirty`` mark, because the
+sign-off run before them had rewritten ``runs/signoff.csv`` in that
+checkout (``--record``). The views are to be made again on the delivered
+layout.

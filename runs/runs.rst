@@ -63,6 +63,18 @@ passE ECO A3, rounds            ECO routing      -1.190   -41.771   +0.050      
 passE ECO D, no sizing          final, extracted -3.063   -153.146  +0.009        n/a      0         1,459,333 *     16d94c0, early leaves, slews, hold, see its record
 passE ECO D (sign-off)          sign-off         -2.832   -128.3    +0.022        n/a      0         727,946         95a7dc9 make signoff-base, FAIL (clocks), see its record
 window ECO on D (sign-off)      sign-off         -2.91    -124.7    +0.022        n/a      0         730,060         95a7dc9 make signoff-eco, FAIL (frozen, clocks)
+passH, BM boxes at 45%          placement        -1.829   -123.610  not run       n/a      not run   1,375,836 *     scratch clusters.tcl, branch metric boxes, not adopted
+H2, BM boxes at 70%             placement        -1.729   -112.953  not run       n/a      not run   n/a             as passH, denser boxes, not adopted
+H3, BM boxes west of the ACS    placement        -1.688   -126.853  not run       n/a      not run   n/a             as passH, boxes beside the ACS boxes, not adopted
+passE ECO E                     final, extracted -3.311   -168.388  -0.009        n/a      0         n/a             a5f3af0's ECO order on passE, not kept
+passD, routed                   detailed route   -1.021   -24.482   -0.015        n/a      0         n/a             1d71896 flow (pin-row screen), OpenRCX extraction, scaled
+passD ECO a5f3af0               final, extracted -0.837   -24.347   +0.047        n/a      0         n/a             chain ends, delay cells in the pin row, no early leaves
+passD ECO a5f3af0 (sign-off)    sign-off         -0.614   -10.09    +0.044        n/a      0         745,357         make signoff, FAIL (crossings: chain 1 end), see its record
+passD ECO F, setup sizing       final, extracted -2.597   -102.285  +0.037        n/a      0         n/a             as a5f3af0 with repair_timing -setup by sizing, not kept
+passD ECO G                     final, extracted -0.836   -24.515   +0.047        n/a      0         n/a             8950ad9, chain 1 end mended
+run of record, base (sign-off)   sign-off         -0.614   -10.34    +0.044        n/a      0         745,357         make signoff on 9518f86, passD with ECO G, SIGNOFF OPEN
+run of record, revision         sign-off         -0.612   n/a       +0.047        n/a      0         747,484         same run, window-start ECO (128 added, 1 resized), SIGNOFF OPEN
+passD ECO S, setup skew         final, extracted -0.748   -17.404   +0.029        n/a      0         n/a             G with scratch useful-skew moves of gated branches, not adopted
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports
