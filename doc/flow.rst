@@ -522,6 +522,19 @@ order, with the procedures it shares with the window-start ECO in
    its clock gate (or, on the free tree, its leaf) hung from the output of
    the gate's own branch that brings it nearest; every register below that
    gate moves with it, so smaller offsets are left.
+   Useful skew for setup follows (``skew_for_setup``, added after the run
+   of record): each gated branch whose registers capture failing
+   setup paths has its clock gate hung from a later output of the free tree,
+   with up to six clock buffers in front of it, by as much as the paths its
+   own registers launch can give up less 0.10 ns, at most 0.60 ns. A loop
+   inside one branch gains nothing and is left. Only clock nets change;
+   hold repair below mends the hold paths into the moved branches. On
+   passD's route it moved the matched filter's ``f3`` gate copies 4 and 7
+   by 0.57 and 0.61 ns, the final stage read -0.609 ns (TNS -14.870 ns)
+   against -0.836 ns (TNS -24.515 ns) without it, with the backward ACS
+   loop now worst, and hold repair added 235 buffers against 68 (order S2
+   of the run record "Pin-row screen routed, chain ends and delay cells in
+   the routed ECO"). It has not been through sign-off.
 6. Scan chain ends mended (``mend_chain_ends`` in ``flow/eco_scan.tcl``).
    Up to commit c3827aa the placement stage's stitching swapped a chain's
    last two flops when the last was a synchronizer's first stage; where two

@@ -62,6 +62,10 @@ recentre_leaves clk {clkbuf_port_* clkbuf_eco_*} 0.10
 recentre_chain_ends clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
     scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} 0.40 {clkbuf_port_* clkbuf_eco_*}
 
+# Useful skew for setup: a gated branch that captures failing paths is
+# clocked later, by what the paths it launches can give (flow/eco_skew.tcl)
+skew_for_setup 0.10 0.60 {clkbuf_port_* clkbuf_eco_*}
+
 # Scan chains that end on a synchronizer's first stage (flow/eco_scan.tcl)
 source flow/eco_scan.tcl
 puts "scan chain ends mended: [mend_chain_ends [expr {$SCAN_CORE_CHAINS + 1}]]"

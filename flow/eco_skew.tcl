@@ -223,3 +223,93 @@ proc clock_name_of_pin {iterm} {
     }
     return ""
 }
+
+# Useful skew for setup
+# A gated branch whose registers capture failing setup paths is clocked
+# later, by as much as the paths that its own registers launch can give up,
+# less margin (ns), and at most max_shift. A loop inside one branch gains
+# nothing and is left. Only the branch's gate moves: its clock pin is hung
+# from a later output of the free tree, with up to six clock buffers in
+# front of it for what no output gives, so no data net changes here; hold
+# repair after it mends the hold paths into the branch. Arrivals and slacks
+# are read on the parasitics loaded when it is called. On passD's route it
+# took the matched filter's worst paths, captured 0.65 ns before their
+# launch, off the top of the list (run record "Pin-row screen routed, chain
+# ends and delay cells in the routed ECO", order S2).
+proc skew_for_setup {margin max_shift patterns} {
+    set block [ord::get_db_block]
+    set groups [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path endpoint]
+        set name [string map {"\[" "\\[" "\]" "\\]"} [file dirname [get_full_name $pin]]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        set source [clock_source $clock_pin]
+        if {[string match *dbNet* $source]} continue
+        set gate [$source getInst]
+        if {[string match *_copy_port_* [$gate getName]]} continue
+        set slack [get_property $path slack]
+        if {![dict exists $groups [$gate getName]] || $slack < [dict get $groups [$gate getName]]} {
+            dict set groups [$gate getName] $slack
+        }
+    }
+    set moved 0
+    dict for {gate_name in_slack} $groups {
+        set gate [$block findInst $gate_name]
+        set sinks [sinks_below [[$gate getFirstOutput] getNet]]
+        set pins {}
+        set arrivals {}
+        foreach sink $sinks {
+            lappend pins [sta::find_pin [pin_name $sink]]
+            lappend arrivals [slow_arrival [pin_name $sink]]
+        }
+        set out [find_timing_paths -from $pins -path_delay max -corner slow]
+        set out_slack [expr {[llength $out] ? [get_property [lindex $out 0] slack] : $max_shift + $margin}]
+        set shift [expr {min(-$in_slack, $out_slack - $margin, $max_shift)}]
+        if {$shift < 0.05} {
+            puts [format "setup skew %s: capture %.3f ns, launch %.3f ns, left" $gate_name $in_slack $out_slack]
+            continue
+        }
+        set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set target [expr {$arrival + $shift}]
+        incr moved [hang_nearer [$gate findITerm CLK] $arrival $target $patterns \
+            [format "setup skew %s (capture %.3f ns, launch %.3f ns)" $gate_name $in_slack $out_slack]]
+        # Delay buffers in front of the gate for what the drivers could not give
+        set now [sinks_mean $sinks]
+        set delays 0
+        while {$now < $target - 0.05 && $delays < 6} {
+            incr delays
+            set clock_pin [$gate findITerm CLK]
+            set input [$clock_pin getNet]
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::CLOCK_LEAF_BUFFER] clkbuf_delay_skew_${moved}_${delays}_[incr ::skew_delay_count]]
+            set delay_net [odb::dbNet_create $block clknet_delay_skew_$::skew_delay_count]
+            $delay_net setSigType CLOCK
+            $clock_pin disconnect
+            [$delay findITerm A] connect $input
+            [$delay getFirstOutput] connect $delay_net
+            $clock_pin connect $delay_net
+            $delay setLocation {*}[$gate getLocation]
+            $delay setPlacementStatus PLACED
+            global_connect
+            set later [sinks_mean $sinks]
+            if {abs($later - $target) >= abs($now - $target)} {
+                $clock_pin disconnect
+                $clock_pin connect $input
+                odb::dbInst_destroy $delay
+                odb::dbNet_destroy $delay_net
+                incr delays -1
+                break
+            }
+            set now $later
+        }
+        puts [format "setup skew %s: %d delay buffers, %.3f ns for %.3f ns" $gate_name $delays $now $target]
+    }
+    return $moved
+}
+set ::skew_delay_count 0
+proc sinks_mean {sinks} {
+    set arrivals [lmap sink $sinks {slow_arrival [pin_name $sink]}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}

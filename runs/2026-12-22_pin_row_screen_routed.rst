@@ -227,6 +227,15 @@ give only part of each shift (copy 4: 3.113 ns against a target of
 order G's -0.836 ns (TNS -24.515 ns), hold +0.029 ns, with 170 cells added
 (32 more hold buffers). A second form that adds delay buffers in front of
 a gate for the part the drivers cannot give was started on the same route
-(S2); its result is below if it ended within this record.
+(S2).
 
-PLACEHOLDER_S2
+S2 ended. Its delay buffers brought the two ``f3`` gate copies to within
+0.03 ns of their targets (copy 4: 3.489 ns for 3.516 ns with four buffers,
+copy 7: 3.684 ns for 3.673 ns with five); hold repair then found 189
+endpoints and added 235 buffers; 340 cells were added in all, 675 nets
+changed and 381 were routed again, clean. Its final stage read setup
+-0.609 ns (TNS -14.870 ns), hold +0.017 ns, and the worst path is now the
+backward ACS loop (``g_current[0].restart`` to ``metric_state[0]``), which
+skew cannot help. The matched filter's paths left the top of the list. The
+step went into the flow after the run of record (``skew_for_setup`` in
+``flow/eco_skew.tcl``); no sign-off run has read it.

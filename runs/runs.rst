@@ -75,6 +75,7 @@ passD ECO G                     final, extracted -0.836   -24.515   +0.047      
 run of record, base (sign-off)   sign-off         -0.614   -10.34    +0.044        n/a      0         745,357         make signoff on 9518f86, passD with ECO G, SIGNOFF OPEN
 run of record, revision         sign-off         -0.612   n/a       +0.047        n/a      0         747,484         same run, window-start ECO (128 added, 1 resized), SIGNOFF OPEN
 passD ECO S, setup skew         final, extracted -0.748   -17.404   +0.029        n/a      0         n/a             G with scratch useful-skew moves of gated branches, not adopted
+passD ECO S2, skew with delays  final, extracted -0.609   -14.870   +0.017        n/a      0         n/a             S with clock buffers in front of the moved gates, taken into the flow
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports

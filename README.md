@@ -20,58 +20,10 @@ chain ends and delay cells in the routed ECO". The front end in the west
 band, the four macro strips with their channels, the keep-out in the
 northeast corner.*
 
-## Status
+## Targets
 
-The design is **not signed off**. RTL freeze was declared at commit afecb98
-and fixed the outline, 1,916.16 by 1,277.64 um (2.448 mm2). After freeze the
-ACS was changed to a carry-save compare (commit b34d86a), because the
-sign-off report of the second full pass put the backward ACS loop 2.919 ns
-short; it is proved equal to the frozen ACS by `scripts/acs_equivalence.sh`.
-
-The run of record is `make signoff` in a clean checkout of commit 9518f86,
-with a copy of the build folder that the same flow had made (every stage
-matched its stamp; `THREADS=8`). It is the first run of the whole target,
-both revisions, base first, and every one of the project's own checks
-passed in it (loop cycles, reset X, ACS equivalence, scan shift, floorplan,
-port-register window, trunk current, and the revision's scan shift,
-floorplan and cell count). The command ended
-
-    SIGNOFF OPEN leie_demod (not signed off): 27 passed; open: slack, electrical
-    SIGNOFF OPEN leie_demod_eco (not signed off): 28 passed; open: slack, electrical
-
-with setup -0.614 ns (53 endpoints; -0.612 ns in the revision), hold
-+0.044 ns (met), cell area 745,357 um2 and DRC, LVS, antennas, routing, IR
-drop, clocks, crossings, equivalence and the revision's frozen items
-clean. The figures below come from that run unless a row says otherwise,
-and `runs/signoff.csv` holds its recorded figures. Commit c3827aa, after
-it, changes the placement stage's scan stitching (chain order only), so the
-flow at later commits makes another placement; a checkout of commit
-9518f86 makes the layout of record.
-
-Closed: hold, DRC, LVS, antennas and routing, IR drop, clock-pin slew, the
-port-register window (sign-off's clocks check and the project's own
-script), crossings, load limits at the SRAM outputs, fanout and port
-buffers, equivalence, the bench on RTL and netlists, coverage, mutants, the
-phase loop, the outline, the pin rows, the clock trunks' current, and the
-window-start revision's cell budget (128 added, 1 resized, against 150 and
-300) and frozen items.
-
-Open: setup (-0.614 ns; worst in the matched filter, where a path is
-launched 0.65 ns after its capture on two branches of the tree and passes
-two hold delay cells, then the backward ACS loop at -0.61 ns and paths into
-the LLR unit), slew on 10 SRAM input pins (up to 0.822 ns against
-0.595 ns) and on the net of one capture flop of the alpha pin row
-(2.820 ns against 2.507 ns), whose output also carries 433.8 fF against
-300 fF, and release 1.0. Open items stand in
-`signoff/pending` with their figures.
-
-The pin-row density screen made the difference. The flow had taken it out
-at commit b04b931 on placement and global-route figures alone (-1.239 and
--1.535 ns against -0.262 and -1.358 ns without it); routed, the screened
-layout read -1.021 ns on its extraction where the unscreened one read
--2.448 ns, whose router detoured the forward branch metric's nets in the
-forward pin row. The previous run of record (`make signoff-base` on commit
-1190d67) had ended SIGNOFF OPEN with setup -2.058 ns and hold -0.426 ns.
+Figures from the run of record, `make signoff` in a clean checkout of
+commit 9518f86 (see Status), unless a row says otherwise.
 
 | Target | Specification | Measured | Run or check | State |
 |---|---|---|---|---|
@@ -96,6 +48,69 @@ forward pin row. The previous run of record (`make signoff-base` on commit
 | ECO revision | sign-off at the same targets, equivalence to its RTL, at most 150 cells added and 300 moved or resized | 128 cells added (19 flops, 11 hold cells, 8 diodes, the rest gates and buffers), 1 resized, 12 removed, routed clean; SIGNOFF OPEN leie_demod_eco: equiv, rtl, frozen, antenna, DRC and LVS pass, open only on the base's slack and slew | `make signoff`, run of record (9518f86) | open (base items) |
 | Power (workload) | recorded | 123.55 mW (123.72 mW in the revision) | sign-off power, run of record (9518f86) | recorded |
 | Cell area | recorded | 745,357 um2 (747,484 um2 in the revision; sign-off's figure) | sign-off, run of record (9518f86) | recorded |
+
+## Status
+
+The design is **not signed off**. RTL freeze was declared at commit afecb98
+and fixed the outline, 1,916.16 by 1,277.64 um (2.448 mm2). After freeze the
+ACS was changed to a carry-save compare (commit b34d86a), because the
+sign-off report of the second full pass put the backward ACS loop 2.919 ns
+short; it is proved equal to the frozen ACS by `scripts/acs_equivalence.sh`.
+
+The run of record is `make signoff` in a clean checkout of commit 9518f86,
+with a copy of the build folder that the same flow had made (every stage
+matched its stamp; `THREADS=8`). It is the first run of the whole target,
+both revisions, base first, and every one of the project's own checks
+passed in it (loop cycles, reset X, ACS equivalence, scan shift, floorplan,
+port-register window, trunk current, and the revision's scan shift,
+floorplan and cell count). The command ended
+
+    SIGNOFF OPEN leie_demod (not signed off): 27 passed; open: slack, electrical
+    SIGNOFF OPEN leie_demod_eco (not signed off): 28 passed; open: slack, electrical
+
+with setup -0.614 ns (53 endpoints; -0.612 ns in the revision), hold
++0.044 ns (met), cell area 745,357 um2 and DRC, LVS, antennas, routing, IR
+drop, clocks, crossings, equivalence and the revision's frozen items
+clean. The figures below come from that run unless a row says otherwise,
+and `runs/signoff.csv` holds its recorded figures. The stage stamps of that
+layout match the flow files of commit 9518f86 (passD itself was built at
+commit 1d71896, whose stage files up to routing are the same); it was not
+rebuilt from scratch at that commit. Commit c3827aa, after it, changes the
+placement stage's scan stitching (chain order only), so the flow at later
+commits makes another placement.
+
+Closed: hold, DRC, LVS, antennas and routing, IR drop, clock-pin slew, the
+port-register window (sign-off's clocks check and the project's own
+script), crossings, load limits at the SRAM outputs, fanout and port
+buffers, equivalence, the bench on RTL and netlists, coverage, mutants, the
+phase loop, the outline, the pin rows, the clock trunks' current, and the
+window-start revision's cell budget (128 added, 1 resized, against 150 and
+300) and frozen items.
+
+Open: setup (-0.614 ns; worst in the matched filter, where a path is
+launched 0.65 ns after its capture on two branches of the tree and passes
+two hold delay cells, then the backward ACS loop at -0.61 ns and paths into
+the LLR unit), slew on 10 SRAM input pins (up to 0.822 ns against
+0.595 ns) and on the net of one capture flop of the alpha pin row
+(2.820 ns against 2.507 ns), whose output also carries 433.8 fF against
+300 fF, and release 1.0. Open items stand in
+`signoff/pending` with their figures.
+
+After the run of record the routed ECO gained a useful-skew step: each
+gated branch that captures failing setup paths is clocked later, by what
+the paths it launches can give. On the same route its final stage read
+-0.609 ns (TNS -14.870 ns) against -0.836 ns (TNS -24.515 ns), the matched
+filter's paths left the top of the list and the backward ACS loop became
+the worst; it has not been through sign-off, and the flow at this commit
+therefore makes another layout than the run of record's.
+
+The pin-row density screen made the difference. The flow had taken it out
+at commit b04b931 on placement and global-route figures alone (-1.239 and
+-1.535 ns against -0.262 and -1.358 ns without it); routed, the screened
+layout read -1.021 ns on its extraction where the unscreened one read
+-2.448 ns, whose router detoured the forward branch metric's nets in the
+forward pin row. The previous run of record (`make signoff-base` on commit
+1190d67) had ended SIGNOFF OPEN with setup -2.058 ns and hold -0.426 ns.
 
 ## Tools
 
