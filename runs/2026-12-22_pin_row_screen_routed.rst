@@ -79,8 +79,9 @@ extracted, before the ECO           setup -1.021 ns, TNS -24.482 ns; hold
 
 passE had read -2.448 ns (TNS -193.647 ns) at the same point. The screened
 layout gained 0.51 ns from global to detailed routing where passE lost
-1.09 ns, and the forward branch metric is no longer among the worst paths:
-the worst runs inside the matched filter, ``f2_product[1][1]`` to
+1.09 ns, and the forward branch metric's paths into the forward ACS read
+-0.342 ns at worst on the final extraction below (26 endpoints). The worst
+path runs inside the matched filter, ``f2_product[1][1]`` to
 ``f3_low[15]``, launched 0.65 ns after its capture (3.39 against 2.74 ns,
 on two branches of the tree that part at its first buffer) and through two
 delay cells of the global route stage's hold repair (0.67 and 0.69 ns).
@@ -131,6 +132,23 @@ G        passD        as E, with the scan chain end mended     -0.836 ns        
   A slew repair after hold repair, with the delay cells barred, found 81
   violations on the routed parasitics and inserted nothing; the delay cells
   on SRAM inputs are moved to the pin row instead.
+
+The final stage of the order of commit a5f3af0 on passD left 111
+endpoints under zero (OpenSTA on its scaled extraction, slow corner), by
+the units of their start and end registers:
+
+=============================== =============================== ========= ========= ==========
+From                            To                              Endpoints Worst     TNS
+=============================== =============================== ========= ========= ==========
+``u_matched_filter``            ``u_matched_filter``            13        -0.837 ns -4.22 ns
+``u_acs_bwd``                   ``u_acs_bwd``                   31        -0.610 ns -7.69 ns
+``u_acs_bwd``                   ``u_llr_unit``                  16        -0.559 ns -3.64 ns
+``handoff_second``              ``u_llr_unit``                  2         -0.551 ns -1.07 ns
+``u_bm_fwd``                    ``u_acs_fwd``                   26        -0.342 ns -6.03 ns
+``u_bm_acq``                    ``u_acs_acq``                   14        -0.253 ns -1.42 ns
+``u_acs_fwd``                   ``u_llr_unit``                  8         -0.074 ns -0.26 ns
+``u_acs_fwd``                   ``u_acs_fwd``                   1         -0.019 ns -0.02 ns
+=============================== =============================== ========= ========= ==========
 
 Sign-off of the order of commit a5f3af0
 ---------------------------------------
