@@ -47,18 +47,32 @@ proc cluster_members {block unit} {
 }
 
 proc macro_gap {block x_min x_max y halo} {
-    # Free height at y between the macros that overlap x_min..x_max
+    # Free height at y between the macros and pin-row fences that overlap
+    # x_min..x_max. A box that reached into a fence lost that part: the
+    # fence is exclusive, and legalization pushed the cells mapped there out.
     set core [$block getCoreArea]
     set bottom [$core yMin]
     set top [$core yMax]
+    set boxes {}
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        if {[$box xMax] + $halo <= $x_min || [$box xMin] - $halo >= $x_max} continue
-        if {[$box yMax] <= $y} {
-            set bottom [expr {max($bottom, [$box yMax] + $halo)}]
-        } elseif {[$box yMin] >= $y} {
-            set top [expr {min($top, [$box yMin] - $halo)}]
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    foreach region [$block getRegions] {
+        if {![string match pin_row_* [$region getName]]} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach box $boxes {
+        lassign $box box_x_min box_y_min box_x_max box_y_max
+        if {$box_x_max <= $x_min || $box_x_min >= $x_max} continue
+        if {$box_y_max <= $y} {
+            set bottom [expr {max($bottom, $box_y_max)}]
+        } elseif {$box_y_min >= $y} {
+            set top [expr {min($top, $box_y_min)}]
         }
     }
     return [list $bottom $top]
@@ -195,4 +209,99 @@ proc pull_into_fences {} {
         }
     }
     puts "pin-row fences: $moved members moved inside"
+}
+
+# Long nets at the pin rows
+# A capture flop drives its SRAM's read data from the pin row into the
+# channel, and a register away from an SRAM input drives that pin across the
+# channel. Routed, such wires came out far longer than placement estimated:
+# on the layout of commit 9518f86 the output of u_llr_unit.alpha_captured[15]
+# carried 433.8 fF against the flop's 300 fF, and u_ring_acq_second's
+# A_DIN[3] had a 0.822 ns slew against the SRAM's 0.595 ns at the end of a
+# 430 um wire from u_metric_ring. Each such net gets a buffer of its own in
+# the pin row: after a capture flop whose output net spans more than the
+# limit, and in front of an SRAM input whose driver lies farther than the
+# limit from the pin. The buffer joins the macro's fence beside the flop or
+# in front of the pin.
+proc pin_row_buffer {block region master name driver_net loads x y} {
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType SIGNAL
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm X] connect $net
+    set fence [lindex [$region getBoundaries] 0]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {min(max($x - $width / 2, [$fence xMin]), [$fence xMax] - $width)}]
+    set y [expr {min(max($y - $height / 2, [$fence yMin]), [$fence yMax] - $height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $region addInst $buffer
+    return $buffer
+}
+
+proc net_span {net} {
+    set box [$net getTermBBox]
+    return [expr {[$box dx] + [$box dy]}]
+}
+
+proc pin_row_buffers {capture_cell input_cell limit_um} {
+    set block [ord::get_db_block]
+    set capture_master [[ord::get_db] findMaster $capture_cell]
+    set input_master [[ord::get_db] findMaster $input_cell]
+    set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
+    set captures 0
+    set inputs 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set region [$block findRegion "pin_row_[string map {. _ / _} [$macro getName]]"]
+        if {$region eq "NULL"} {
+            error "no pin-row fence for [$macro getName]"
+        }
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[$iterm isOutputSignal]} {
+                # Capture flops of this output
+                foreach load [$net getITerms] {
+                    set flop [$load getInst]
+                    if {[[$load getMTerm] getName] ne "D" || [$flop getRegion] ne $region} continue
+                    set q [$flop findITerm Q]
+                    set q_net [$q getNet]
+                    if {$q_net eq "NULL" || [net_span $q_net] <= $limit} continue
+                    set loads {}
+                    foreach other [$q_net getITerms] {
+                        if {$other ne $q} {
+                            lappend loads $other
+                        }
+                    }
+                    set box [$flop getBBox]
+                    incr captures
+                    pin_row_buffer $block $region $capture_master pin_row_capture_$captures $q_net $loads [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+            } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *CLK* [[$iterm getMTerm] getName]]} {
+                # Driver far from this input
+                set driver ""
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver $other
+                    }
+                }
+                if {$driver eq "" || [[$driver getInst] getRegion] eq $region} continue
+                set pin [$iterm getBBox]
+                set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+                set from [[$driver getInst] getBBox]
+                set distance [expr {abs(([$from xMin] + [$from xMax]) / 2 - $x) + abs(([$from yMin] + [$from yMax]) / 2 - $y)}]
+                if {$distance <= $limit} continue
+                incr inputs
+                pin_row_buffer $block $region $input_master pin_row_input_$inputs $net [list $iterm] $x $y
+            }
+        }
+    }
+    puts "pin-row buffers: $captures after capture flops, $inputs in front of SRAM inputs"
 }

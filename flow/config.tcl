@@ -106,8 +106,13 @@ set WIRE_CAP_SCALE 1.4
 set LAYER_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set MAX_TRANSITION 0.75
 # Each ACS, with its loop's logic and the registers that launch into it, is
-# drawn into one box after global placement, at this share of the box's area
+# drawn into one box after global placement, at this share of the box's area.
+# The box keeps clear of the pin-row fences (run record "ACS boxes clear of
+# the pin rows").
 set ACS_UNITS {u_acs_fwd u_acs_acq u_acs_bwd}
-set ACS_CLUSTER_DENSITY 0.40
+set ACS_CLUSTER_DENSITY 0.55
 set REPAIR_DONT_USE {sg13g2_buf_1}
+# Pin-row buffers: the cell after a capture flop, the cell in front of an SRAM
+# input, and the span (um) beyond which a net gets one (flow/clusters.tcl)
+set PIN_ROW_BUFFERS {sg13g2_buf_8 sg13g2_buf_4 150}
 set PORT_BUFFER sg13g2_buf_2

@@ -17,6 +17,7 @@ if {$ACS_CLUSTER_DENSITY > 0} {
 
 # Pin-row fences
 pull_into_fences
+pin_row_buffers {*}$PIN_ROW_BUFFERS
 
 # Cells for repair
 set_dont_use [concat $DONT_USE $REPAIR_DONT_USE]
