@@ -239,16 +239,33 @@ The second session draws the ACS units together, repairs and legalizes:
 
 #. Each ACS, together with the fan-in cone of its registers back to the
    registers that launch into it (metrics, restart flops, gamma and start
-   metrics), is moved into one box at ``ACS_CLUSTER_DENSITY`` (0.40) of its
+   metrics), is moved into one box at ``ACS_CLUSTER_DENSITY`` (0.55) of its
    area, centred on the median of the cells and shortened to the free height
-   of its channel (``flow/clusters.tcl``). The cells keep their order in x
-   and in y. Flat synthesis keeps the unit's name on its registers only, so
-   the cone is found by connectivity. At 0.55 the boxes made global routing
-   overflow (GRT-0116).
+   of its channel between the macros and the pin-row fences
+   (``flow/clusters.tcl``). The cells keep their order in x and in y. Flat
+   synthesis keeps the unit's name on its registers only, so the cone is
+   found by connectivity. Boxes that reached into the fences lost that part
+   to legalization, since the fences are exclusive: at 0.40 the backward
+   ACS's box was 821 x 225 um, and at 0.55 such boxes left a global route of
+   the placed database overflowing after 30 and more extra iterations. Clear
+   of the fences at 0.55 it is 750 x 179 um, and the probe routed without
+   overflow (run record "ACS boxes clear of the pin rows").
 #. Every member of a pin-row fence is moved inside its fence, and each
    capture flop to the point of the fence nearest the SRAM output that it
    registers. Global placement does not hold region members, and 69 of 424
    were outside their fences on the placed database of the frozen netlist.
+#. Long nets at the pin rows get a buffer of their own in the row
+   (``pin_row_buffers``, ``PIN_ROW_BUFFERS``): a ``sg13g2_buf_8`` beside each
+   capture flop whose output net spans more than 150 um, and a
+   ``sg13g2_buf_4`` in front of each SRAM input whose driver lies more than
+   150 um from the pin (clock pins and pins tied in the row are left alone).
+   Routed, such wires came out far longer than placement estimated: on the
+   layout of commit 9518f86 the output of
+   ``u_llr_unit.alpha_captured[15]`` carried 433.8 fF against 300 fF, and
+   ``u_ring_acq_second``'s ``A_DIN[3]``, at the end of a 430 um wire from
+   ``u_metric_ring``, had a slew of 0.822 ns against the SRAM's 0.595 ns.
+   The SRAM's input then sees a short stub, and the long wire is driven into
+   a buffer input, whose limit is the library's.
 #. Every port that meets logic, except the two clocks, gets a
    ``sg13g2_buf_2`` (``buffer_ports``: 112 inputs and 47 outputs), so that
    the chip sees one known pin load and drive. The unread inputs and the
@@ -275,6 +292,18 @@ The stage writes ``timing.rpt`` with the worst slack and TNS at the slow
 corner, overall and for the ACS loops (``u_acs_*`` to ``u_acs_*``), the SRAM
 read paths and the port paths, plus a picture of the layout, the placement
 density and the estimated congestion.
+
+A placement change is judged before the tree is built, which takes over an
+hour, by a global route of the placed database with the global route
+stage's layer adjustments and no timing (``scripts/grt_probe.tcl``, about a
+minute; it fails on a database with unplaced cells)::
+
+    DB=build/leie_demod/place/leie_demod.odb OUT=/tmp/probe THREADS=4 \
+        openroad -exit -no_init scripts/grt_probe.tcl
+
+Its last line gives the overflowed edges left after up to 100 extra
+iterations. It does not stand for the stage: the tree, hold repair and the
+stage's own repairs come on top.
 
 Clock tree
 ----------
