@@ -404,15 +404,18 @@ second select behind the first select, about 6.4 ns in all. That leaves
 Design review finding R7 covers this.
 
 Each ACS is placed as one compact group with its loop's cone, the fan-in of
-its registers back to the registers that launch into it (about 5,000 cells
-and 54,000 to 65,000 um2 per unit in the carry-save form). The placement
-stage draws the group into a box at 40% of its cell area, which is about the
-density of the channels around it. At 55% the boxes overflowed global
-routing. The channels are about 230 um high, so each box is a band across
-its channel about 600 to 720 um long. Legalization, repair buffers and the
-tree's placement spread the edge of a group by a few rows, so the floorplan
-check allows a bounding box of 1.5 times the box, 3.75 times the group's
-cell area.
+its registers back to the registers that launch into it (about 5,000 to
+6,300 cells and 59,000 to 74,000 um2 per unit in the carry-save form). The
+placement stage draws the group into a box at 55% of its cell area, between
+the macros and the pin-row fences of its channel. Boxes at 40% that reached
+into the fences, whose cells legalization pushed out again, spread the
+backward loop's carry chain over 400 um; boxes at 55% that reached into them
+overflowed global routing (run record ACS boxes clear of the pin rows). The
+channels are about 230 um high and the fences take 50 um on each pin edge,
+so each box is a band 133 to 183 um high and 640 to 810 um long.
+Legalization, repair buffers and the tree's placement spread the edge of a
+group by a few rows, so the floorplan check allows a bounding box of 1.5
+times the box, 2.7 times the group's cell area.
 
 SRAM read and hold
 ~~~~~~~~~~~~~~~~~~
