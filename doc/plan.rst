@@ -403,6 +403,26 @@ second select behind the first select, about 6.4 ns in all. That leaves
 0.1 ns for the wires of a group that spans four states, so we do not use it.
 Design review finding R7 covers this.
 
+The backward ACS is built in a retimed form (``RETIMED``). Its restart
+select sits at the end of the step instead of the start: the metric
+register holds the metrics that the next step starts from, and at the
+restart tick it takes the beta hand-off's first register, which the base
+form would have read from the hand-off's second register one tick later.
+The loop then starts at the metric register, and the four restart flops,
+their 12-load strobe nets and the select leave it, as does the hand-off's
+second register, whose place the metric register takes. On the layout of
+commit 9518f86 the worst backward loop path started at a restart flop, and
+the paths from the backward ACS into ``u_llr_unit`` (-0.56 ns) ran through
+the same select. ``scripts/acs_retime_equivalence.sh`` proves by
+k-induction that both forms give the same metrics from the first restart
+tick after a reset on. Before that tick the base form gives the hand-off's
+second register or its own state and the retimed form its state. The fill
+count of ``window_control`` holds the output off for 272 steps after a reset
+and the first backward restart comes within 64, so we expect no LLR that
+leaves the block to depend on that time. No proof covers this part; the
+bench's ``core_reset`` runs, which reset the core in traffic 25 times each,
+passed on the retimed RTL.
+
 Each ACS is placed as one compact group with its loop's cone, the fan-in of
 its registers back to the registers that launch into it (about 5,000 to
 6,300 cells and 59,000 to 74,000 um2 per unit in the carry-save form). The

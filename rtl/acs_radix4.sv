@@ -7,12 +7,19 @@
 // starts from start_metrics instead of the metric register, and the restart strobe is registered
 // here from its next-tick value, one flop per state. BACKWARD turns the step around, so the
 // metrics are beta and the candidates are the successors.
+//
+// With RETIMED the restart select moves from the start of the step to its end: the metric
+// register holds the metrics that the step starts from, and takes start_metrics_next (the value
+// that start_metrics takes at that tick) in place of the new metrics when restart_next is high.
+// The metrics are then the same from the first restart tick after a reset on, the loop starts at
+// a register, and there are no restart flops. RESTART_RESET has no effect on this form.
 
 module acs_radix4
     import leie_demod_pkg::*;
 #(
     parameter bit BACKWARD = 1'b0,
-    parameter bit RESTART_RESET = 1'b0
+    parameter bit RESTART_RESET = 1'b0,
+    parameter bit RETIMED = 1'b0
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
@@ -20,6 +27,7 @@ module acs_radix4
     input  logic                     step_valid,
     input  logic                     restart_next,
     input  logic [4*METRIC_BITS-1:0] start_metrics,
+    input  logic [4*METRIC_BITS-1:0] start_metrics_next,
     input  logic [87:0]              gamma,
     output logic [4*METRIC_BITS-1:0] metric,
     output logic [4*METRIC_BITS-1:0] metric_state
@@ -45,12 +53,16 @@ module acs_radix4
 
         // Each state's 12 selects get their own restart flop beside them, because a single
         // strobe flop failed setup after routing. keep stops synthesis from merging the copies.
-        (* keep *)
-        always_ff @(posedge step_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                restart <= RESTART_RESET;
-            end else begin
-                restart <= restart_next;
+        if (RETIMED) begin : g_no_strobe
+            assign restart = 1'b0;
+        end else begin : g_strobe
+            (* keep *)
+            always_ff @(posedge step_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    restart <= RESTART_RESET;
+                end else begin
+                    restart <= restart_next;
+                end
             end
         end
 
@@ -143,7 +155,11 @@ module acs_radix4
 
     always_ff @(posedge step_clk) begin
         for (int x = 0; x < 4; x++) begin
-            metric_state[x*METRIC_BITS +: METRIC_BITS] <= next[x];
+            if (RETIMED && restart_next) begin
+                metric_state[x*METRIC_BITS +: METRIC_BITS] <= start_metrics_next[x*METRIC_BITS +: METRIC_BITS];
+            end else begin
+                metric_state[x*METRIC_BITS +: METRIC_BITS] <= next[x];
+            end
         end
     end
 

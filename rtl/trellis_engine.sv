@@ -259,6 +259,7 @@ module trellis_engine
         .step_valid   (step_valid),
         .restart_next (forward_restart_next),
         .start_metrics(forward_start_metrics),
+        .start_metrics_next('0),
         .gamma        (forward_gamma),
         .metric       (alpha),
         /* verilator lint_off PINCONNECTEMPTY */
@@ -279,6 +280,7 @@ module trellis_engine
         .step_valid   (step_valid),
         .restart_next (acquisition_restart_next),
         .start_metrics('0),
+        .start_metrics_next('0),
         .gamma        (acquisition_gamma),
         /* verilator lint_off PINCONNECTEMPTY */
         .metric       (),
@@ -288,11 +290,11 @@ module trellis_engine
 
     // Beta hand-off
     // The first register takes the acquisition's last metrics of a window in the tick where
-    // acquisition restarts, and the second sits at the backward ACS across the 2 mm between them.
+    // acquisition restarts. The second stage is the backward ACS's own metric register, across
+    // the 2 mm between them: the ACS is the retimed form, which loads handoff_first at its restart
+    // tick, so the backward loop starts at that register and not at a restart flop and a select.
     logic                     handoff_clk;
-    logic                     handoff_step_clk;
     logic [4*METRIC_BITS-1:0] handoff_first;
-    logic [4*METRIC_BITS-1:0] handoff_second;
 
     clock_gate u_handoff_gate (
         .clk        (clk),
@@ -301,19 +303,8 @@ module trellis_engine
         .gated_clk  (handoff_clk)
     );
 
-    clock_gate u_handoff_step_gate (
-        .clk        (clk),
-        .enable     (step_valid),
-        .test_enable(test_enable),
-        .gated_clk  (handoff_step_clk)
-    );
-
     always_ff @(posedge handoff_clk) begin
         handoff_first <= acquisition_state;
-    end
-
-    always_ff @(posedge handoff_step_clk) begin
-        handoff_second <= handoff_first;
     end
 
     // Backward recursion
@@ -321,14 +312,16 @@ module trellis_engine
 
     acs_radix4 #(
         .BACKWARD     (1'b1),
-        .RESTART_RESET(BACKWARD_RESTART_RESET)
+        .RESTART_RESET(BACKWARD_RESTART_RESET),
+        .RETIMED      (1'b1)
     ) u_acs_bwd (
         .clk          (clk),
         .rst_n        (rst_n),
         .test_enable  (test_enable),
         .step_valid   (step_valid),
         .restart_next (backward_restart_next),
-        .start_metrics(handoff_second),
+        .start_metrics('0),
+        .start_metrics_next(handoff_first),
         .gamma        (backward_gamma),
         .metric       (beta),
         /* verilator lint_off PINCONNECTEMPTY */

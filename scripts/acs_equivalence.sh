@@ -10,8 +10,14 @@ mkdir -p "$work"
 
 # Reference under its own name
 reference=$work/acs_radix4_reference.sv
-git show 62d68ef:rtl/acs_radix4.sv | sed 's/^module acs_radix4$/module acs_radix4_reference/' > "$reference"
+# The reference gets the start_metrics_next input of the present module, unread, so that the ports
+# match; the present module is compared in its base form (RETIMED 0, its default). The retimed form
+# has its own proof (scripts/acs_retime_equivalence.sh).
+git show 62d68ef:rtl/acs_radix4.sv \
+    | sed -e 's/^module acs_radix4$/module acs_radix4_reference/' \
+          -e 's/^\(    input  logic \[4\*METRIC_BITS-1:0\] start_metrics,\)$/\1\n    input  logic [4*METRIC_BITS-1:0] start_metrics_next,/' > "$reference"
 grep -q '^module acs_radix4_reference$' "$reference"
+grep -q 'start_metrics_next,$' "$reference"
 
 # The kit clock gate stays a black box, the same cell on both sides
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
