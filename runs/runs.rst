@@ -76,6 +76,8 @@ run of record, base (sign-off)   sign-off         -0.614   -10.34    +0.044     
 run of record, revision         sign-off         -0.612   n/a       +0.047        n/a      0         747,484         same run, window-start ECO (128 added, 1 resized), SIGNOFF OPEN
 passD ECO S, setup skew         final, extracted -0.748   -17.404   +0.029        n/a      0         n/a             G with scratch useful-skew moves of gated branches, not adopted
 passD ECO S2, skew with delays  final, extracted -0.609   -14.870   +0.017        n/a      0         n/a             S with clock buffers in front of the moved gates, taken into the flow
+f0487dd base (sign-off)         sign-off         -0.309   n/a       +0.062        n/a      0         733,790         make signoff, clean checkout, retimed backward ACS, FAIL (electrical)
+f0487dd revision (sign-off)     sign-off         -0.337   n/a       +0.062        n/a      0         735,900         same run, window-start ECO (128 added, 3 resized), FAIL (electrical)
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports

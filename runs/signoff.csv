@@ -2,32 +2,32 @@ name,figure,value
 leie_demod,bench_steady_end_ns,29482.2
 leie_demod,bench_steady_start_ns,2928.2
 leie_demod,bench_symbols_per_clock,2
-leie_demod,cell_area_um2,745357
+leie_demod,cell_area_um2,733792
 leie_demod,core_area_um2,2.36675e+06
 leie_demod,die_area_um2,2.44816e+06
 leie_demod,excepted_endpoints,1618
 leie_demod,exceptions,16
-leie_demod,hold_slack_ns,0.043817
+leie_demod,hold_slack_ns,0.062428
 leie_demod,max_delays_ns,7.142
 leie_demod,period_ns,7.142
-leie_demod,power_mw,123.55
-leie_demod,setup_slack_ns,-0.613571
-leie_demod,synth_cells,40841
-leie_demod,timed_endpoints,15146
-leie_demod,wire_length_um,3.00853e+06
+leie_demod,power_mw,122.227
+leie_demod,setup_slack_ns,-0.30868
+leie_demod,synth_cells,40824
+leie_demod,timed_endpoints,14922
+leie_demod,wire_length_um,2.74424e+06
 leie_demod_eco,bench_steady_end_ns,29482.2
 leie_demod_eco,bench_steady_start_ns,2928.2
 leie_demod_eco,bench_symbols_per_clock,2
-leie_demod_eco,cell_area_um2,747484
+leie_demod_eco,cell_area_um2,735902
 leie_demod_eco,core_area_um2,2.36675e+06
 leie_demod_eco,die_area_um2,2.44816e+06
 leie_demod_eco,excepted_endpoints,1658
 leie_demod_eco,exceptions,16
-leie_demod_eco,hold_slack_ns,0.046509
+leie_demod_eco,hold_slack_ns,0.062484
 leie_demod_eco,max_delays_ns,7.142
 leie_demod_eco,period_ns,7.142
-leie_demod_eco,power_mw,123.722
-leie_demod_eco,setup_slack_ns,-0.612097
-leie_demod_eco,synth_cells,40934
-leie_demod_eco,timed_endpoints,15258
-leie_demod_eco,wire_length_um,3.02478e+06
+leie_demod_eco,power_mw,122.407
+leie_demod_eco,setup_slack_ns,-0.336605
+leie_demod_eco,synth_cells,40993
+leie_demod_eco,timed_endpoints,15034
+leie_demod_eco,wire_length_um,2.75934e+06

@@ -20,6 +20,24 @@ chain ends and delay cells in the routed ECO". The front end in the west
 band, the four macro strips with their channels, the keep-out in the
 northeast corner.*
 
+## Latest sign-off (supersedes the figures below where they differ)
+
+`make signoff THREADS=12` in a clean checkout of commit f0487dd (the
+retimed backward ACS, every stage built from synthesis) ended
+
+    SIGNOFF FAIL leie_demod (not signed off): 27 passed; failed: electrical; open: slack
+    SIGNOFF FAIL leie_demod_eco (not signed off): 28 passed; failed: electrical; open: slack
+
+with setup -0.309 ns at the slow corner (-0.337 ns in the revision), hold
++0.062 ns, cell area 733,790 um2 (735,900 um2 in the revision) and
+122.23 mW; the revision's ECO added 128 cells and resized 3. Every project
+check passed in that run, the port-register window among them (worst
+-0.085 ns fast against 0.214 ns), and 75 clock trunks stood within the
+current limit. The electrical item failed; its detail was not read before
+this page was written, and it stays open in `signoff/pending`. The table
+below still gives the earlier run of record (commit 9518f86) and is to be
+replaced from this run. `runs/signoff.csv` holds this run's figures.
+
 ## Targets
 
 Figures from the run of record, `make signoff` in a clean checkout of
