@@ -173,10 +173,13 @@ vectors:
 	python3 model/coefficients.py
 	python3 model/gen_vectors.py
 
-# The carry-save ACS against the add-then-subtract ACS it replaced
+# The carry-save ACS against the add-then-subtract ACS it replaced, the
+# retimed ACS against the base form, and the alpha normalization against the
+# form it replaced
 acs-equivalence:
 	sh scripts/acs_equivalence.sh
 	sh scripts/acs_retime_equivalence.sh
+	sh scripts/alpha_equivalence.sh
 
 loop-cycles:
 	python3 scripts/loop_cycles.py --from u_input_stage.in_data --to u_sync_loop.theta --max 11
@@ -227,6 +230,7 @@ signoff-base: layout
 	$(call own_check,reset_x,sh scripts/reset_x.sh)
 	$(call own_check,acs_equivalence,sh scripts/acs_equivalence.sh)
 	$(call own_check,acs_retime_equivalence,sh scripts/acs_retime_equivalence.sh)
+	$(call own_check,alpha_equivalence,sh scripts/alpha_equivalence.sh)
 	$(call own_check,scan_shift,python3 scripts/scan_shift.py --db $(FINAL))
 	$(call own_check,floorplan,openroad -python -exit -no_splash scripts/check_floorplan.py $(FINAL))
 	$(call own_check,clock_groups,DB=$(FINAL) PARASITICS=extract SPEF=$(BUILD)/final/$(TOP).spef OUT=$(BUILD)/clock_groups openroad -exit -no_init -threads $(THREADS) scripts/clock_groups.tcl)

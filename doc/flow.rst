@@ -360,8 +360,9 @@ The script edits that follow each end on a leaf of our own or a moved pin:
   no placement closes the paths through them. The ACS restart flops launch
   the worst path of each loop and are clocked 0.30 ns early, since the paths
   into them come from the window control with time to spare. The retimed
-  backward ACS has no restart flops (Plan, section Add-compare-select), so
-  the pattern finds those of the forward and acquisition units. The LLR unit's
+  forward and backward ACS have no restart flops (Plan, section
+  Add-compare-select), so the pattern finds only those of the acquisition
+  unit. The LLR unit's
   ``alpha_word`` register takes the forward ACS's metric through the
   relative-metric logic (a maximum of four and four subtractions, about
   7 ns at the slow corner) and feeds only the alpha macro's write port, so

@@ -99,7 +99,15 @@ backward recursion and writes the reorder macro in reverse, and the output
 reads window P-4 from it in symbol order. State metrics are 12-bit modulo
 values, because one radix-4 step spans about +-512. The forward recursion
 stores its metrics in the alpha macro as four 8-bit values relative to the
-best state.
+best state. The LLR unit forms all 16 pairwise differences of the four
+metrics at once, decides the best state from their signs and selects each
+state's clamped difference from the winner, so that one subtraction, the
+win logic and a four-way select lie between the forward metric register and
+the alpha word. The first form took the best metric first and subtracted
+again, which put a select, a second 12-bit subtraction and the clamp behind
+the compares; on the layout of commit f0487dd, after the backward ACS was
+retimed, those paths were the worst at placement (-1.61 ns).
+``scripts/alpha_equivalence.sh`` proves the two forms equal.
 
 ===================================== ==== ========================== ======================== =====================================
 Macro                                 Inst Port A                     Port B                   Use
@@ -403,25 +411,32 @@ second select behind the first select, about 6.4 ns in all. That leaves
 0.1 ns for the wires of a group that spans four states, so we do not use it.
 Design review finding R7 covers this.
 
-The backward ACS is built in a retimed form (``RETIMED``). Its restart
-select sits at the end of the step instead of the start: the metric
-register holds the metrics that the next step starts from, and at the
-restart tick it takes the beta hand-off's first register, which the base
-form would have read from the hand-off's second register one tick later.
-The loop then starts at the metric register, and the four restart flops,
-their 12-load strobe nets and the select leave it, as does the hand-off's
-second register, whose place the metric register takes. On the layout of
-commit 9518f86 the worst backward loop path started at a restart flop, and
-the paths from the backward ACS into ``u_llr_unit`` (-0.56 ns) ran through
-the same select. ``scripts/acs_retime_equivalence.sh`` proves by
-k-induction that both forms give the same metrics from the first restart
-tick after a reset on. Before that tick the base form gives the hand-off's
-second register or its own state and the retimed form its state. The fill
-count of ``window_control`` holds the output off for 272 steps after a reset
-and the first backward restart comes within 64, so we expect no LLR that
-leaves the block to depend on that time. No proof covers this part; the
-bench's ``core_reset`` runs, which reset the core in traffic 25 times each,
-passed on the retimed RTL.
+The forward and backward ACS are built in a retimed form (``RETIMED``); the
+acquisition ACS keeps the base form. The restart select sits at the end of
+the step instead of the start: the metric register holds the metrics that
+the next step starts from, and at the restart tick it takes the value that
+the base form would have read from its start input one tick later. For the
+backward ACS that is the beta hand-off's first register in place of its
+second; for the forward ACS it is the start metrics (all 0 in the base, the
+window-start values in the revision, section Window-start revision). The
+loop then starts at the metric register, and the four restart flops, their
+12-load strobe nets and the select leave it, as does the hand-off's second
+register, whose place the metric register takes. On the layout of commit
+9518f86 the worst backward loop path started at a restart flop, and the
+paths from the backward ACS into ``u_llr_unit`` (-0.56 ns) ran through the
+same select. On the layout of commit f0487dd, with the backward ACS
+retimed, the worst placed path ran from a forward restart flop through the
+select into the alpha normalization (-1.61 ns at placement), so the forward
+ACS was retimed the same way. ``scripts/acs_retime_equivalence.sh`` proves
+by k-induction, in both directions, that both forms give the same metrics
+from the first restart tick after a reset on. Before that tick the base
+form gives its start input or its own state and the retimed form its state.
+The fill count of ``window_control`` holds the output off for 272 steps
+after a reset, the forward recursion first restarts at step 131 and the
+first backward restart comes within 64, so we expect no LLR that leaves the
+block to depend on that time. No proof covers this part; the bench's
+``core_reset`` runs, which reset the core in traffic 25 times each, are the
+check that covers it (run record of the retimed forward ACS).
 
 Each ACS is placed as one compact group with its loop's cone, the fan-in of
 its registers back to the registers that launch into it (about 5,000 to
@@ -628,11 +643,12 @@ and leaves the data path alone.
   ANDed with the core's ``window_start``. In the tick where
   ``forward_first_next`` can be high, at position ``(FORWARD_FIRST - 1) mod
   64``, the flag of the window that the forward reader is in is ORed into
-  ``forward_restart_next``. A start-select flop beside the forward ACS loads
-  the same value on the step tick and switches ``forward_start_metrics`` from
-  all zeros to the window-start metrics. The start values therefore come
-  from a flop, as the metric registers do, and the forward ACS loop, which
-  has no slack to spare, gets no deeper.
+  ``forward_restart_next``. The same value switches
+  ``forward_start_metrics_next`` from all zeros to the window-start metrics,
+  and the retimed forward ACS (section Add-compare-select) loads them into
+  its metric register at that tick. The start values therefore enter at the
+  register's input, beside the restart select, and the forward ACS loop,
+  which has no slack to spare, gets no deeper.
 
 The flags are written 131 steps before they are read and rewritten 256 steps
 after, so each holds its window's value for as long as it is needed. They
@@ -653,11 +669,11 @@ New flops                      Count Clock       Leaf
 ``frame_start``, R1 mark       2     ``clk``     beside ``frame_start``
 R2 mark, buffer group marks    5     ``clk``     front-end band
 F1 to F4 marks                 4     ``clk``     around the forward ACS
-window flags, start select     5     ``clk``     around the forward ACS
+window flags                   4     ``clk``     around the forward ACS
 core ``window_start``          1     ``clk``     beside ``config_cdc``
 ``CTRL`` bit 8                 1     ``apb_clk`` control register, ``CTRL`` write gate
 held-bus bit                   1     ``apb_clk`` a leaf of the held-bus gate
-total                          19
+total                          18
 ============================== ===== =========== ==================================
 
 The reserved leaves hold the flops at the pin, at ``config_cdc``, at the
@@ -669,13 +685,13 @@ places on the routed database, which we have not checked yet.
 
 The ECO is a script on the routed database. It may add at most 150 cells and
 move or resize at most 300 existing ones, with the macros, pins, power grid
-and clock tree frozen. We expect it to need the 19 flops above and about 70
+and clock tree frozen. We expect it to need the 18 flops above and about 70
 gates, most of them on the buffer's mark selection, the flag write and read
 and the enable muxes of flops that sit on ungated leaves, plus about 10
 buffers on the two long wires to the forward ACS (the fire's mark from the
 band and ``window_start`` from ``config_cdc``). That is about 100 cells. The
-start values need no gates, because each bit of ``forward_start_metrics`` is
-either the start select or 0.
+start values need no gates, because each bit of
+``forward_start_metrics_next`` is either the window's restart or 0.
 
 The base layout prepares for it:
 

@@ -1,7 +1,7 @@
 Window-start revision of the RTL, generated with diff -ruN from the edited copy
 diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
---- a/rtl/apb_regs.sv	2026-12-20 10:51:54.145419509 +0000
-+++ b/rtl/apb_regs.sv	2026-12-20 11:49:49.999446435 +0000
+--- a/rtl/apb_regs.sv	2026-12-22 17:50:26.289654280 +0000
++++ b/rtl/apb_regs.sv	2026-12-22 17:50:26.299807897 +0000
 @@ -28,6 +28,7 @@
      output logic        reg_phase_loop,
      output logic        reg_timing_loop,
@@ -40,8 +40,8 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
              TIMING_GAIN: read_value = {20'd0, reg_ki_timing, 4'd0, reg_kp_timing};
              PHASE_SEED: read_value = {16'd0, reg_phase_seed};
 diff -ruN a/rtl/config_cdc.sv b/rtl/config_cdc.sv
---- a/rtl/config_cdc.sv	2026-12-20 10:51:54.145419509 +0000
-+++ b/rtl/config_cdc.sv	2026-12-20 11:50:23.327595032 +0000
+--- a/rtl/config_cdc.sv	2026-12-22 17:50:26.289912474 +0000
++++ b/rtl/config_cdc.sv	2026-12-22 17:50:26.300077723 +0000
 @@ -18,6 +18,7 @@
      input  logic        reg_phase_loop,
      input  logic        reg_timing_loop,
@@ -119,8 +119,8 @@ diff -ruN a/rtl/config_cdc.sv b/rtl/config_cdc.sv
          cfg_phase_loop,
          cfg_timing_loop,
 diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
---- a/rtl/input_stage.sv	2026-12-20 10:51:54.145419509 +0000
-+++ b/rtl/input_stage.sv	2026-12-20 11:48:55.382926430 +0000
+--- a/rtl/input_stage.sv	2026-12-22 17:50:26.290039733 +0000
++++ b/rtl/input_stage.sv	2026-12-22 17:50:26.300395029 +0000
 @@ -7,8 +7,10 @@
      input  logic        ddc_valid,
      input  logic [63:0] ddc_data,
@@ -150,8 +150,8 @@ diff -ruN a/rtl/input_stage.sv b/rtl/input_stage.sv
      clock_gate u_data_gate (
          .clk        (clk),
 diff -ruN a/rtl/leie_demod.sv b/rtl/leie_demod.sv
---- a/rtl/leie_demod.sv	2026-12-20 10:51:54.145419509 +0000
-+++ b/rtl/leie_demod.sv	2026-12-20 11:51:02.202981088 +0000
+--- a/rtl/leie_demod.sv	2026-12-22 17:50:26.290147495 +0000
++++ b/rtl/leie_demod.sv	2026-12-22 17:50:26.300607798 +0000
 @@ -9,10 +9,7 @@
  
    input  logic        ddc_valid,
@@ -280,8 +280,8 @@ diff -ruN a/rtl/leie_demod.sv b/rtl/leie_demod.sv
      .llr_valid   (llr_valid),
      .llr_data    (llr_data)
 diff -ruN a/rtl/matched_filter.sv b/rtl/matched_filter.sv
---- a/rtl/matched_filter.sv	2026-12-20 10:51:54.145419509 +0000
-+++ b/rtl/matched_filter.sv	2026-12-20 11:49:49.999103627 +0000
+--- a/rtl/matched_filter.sv	2026-12-22 17:50:26.290277579 +0000
++++ b/rtl/matched_filter.sv	2026-12-22 17:50:26.300838821 +0000
 @@ -14,8 +14,10 @@
      input  logic                  fire,
      input  logic [MF_NEED*16-1:0] window,
@@ -323,8 +323,8 @@ diff -ruN a/rtl/matched_filter.sv b/rtl/matched_filter.sv
 +
  endmodule
 diff -ruN a/rtl/phase_rotator.sv b/rtl/phase_rotator.sv
---- a/rtl/phase_rotator.sv	2026-12-20 10:51:54.145419509 +0000
-+++ b/rtl/phase_rotator.sv	2026-12-20 11:48:55.383220129 +0000
+--- a/rtl/phase_rotator.sv	2026-12-22 17:50:26.290478877 +0000
++++ b/rtl/phase_rotator.sv	2026-12-22 17:50:26.301020883 +0000
 @@ -12,11 +12,13 @@
      input  logic        test_enable,
      input  logic        in_valid,
@@ -362,8 +362,8 @@ diff -ruN a/rtl/phase_rotator.sv b/rtl/phase_rotator.sv
 +
  endmodule
 diff -ruN a/rtl/sample_buffer.sv b/rtl/sample_buffer.sv
---- a/rtl/sample_buffer.sv	2026-12-20 10:51:54.145419509 +0000
-+++ b/rtl/sample_buffer.sv	2026-12-20 12:10:03.387308885 +0000
+--- a/rtl/sample_buffer.sv	2026-12-22 17:50:26.290730158 +0000
++++ b/rtl/sample_buffer.sv	2026-12-22 17:50:26.301215247 +0000
 @@ -13,9 +13,11 @@
      input  logic                 test_enable,
      input  logic                 rot_valid,
@@ -422,8 +422,8 @@ diff -ruN a/rtl/sample_buffer.sv b/rtl/sample_buffer.sv
 +
  endmodule
 diff -ruN a/rtl/trellis_engine.sv b/rtl/trellis_engine.sv
---- a/rtl/trellis_engine.sv	2026-12-20 10:51:54.145419509 +0000
-+++ b/rtl/trellis_engine.sv	2026-12-20 11:51:02.202477455 +0000
+--- a/rtl/trellis_engine.sv	2026-12-22 17:50:26.291042654 +0000
++++ b/rtl/trellis_engine.sv	2026-12-22 17:50:58.875938090 +0000
 @@ -15,6 +15,8 @@
      input  logic        test_enable,
      input  logic        step_valid,
@@ -433,7 +433,7 @@ diff -ruN a/rtl/trellis_engine.sv b/rtl/trellis_engine.sv
      input  logic [1:0]  llr_shift,
      output logic        llr_valid,
      output logic [11:0] llr_data
-@@ -237,14 +239,57 @@
+@@ -237,14 +239,48 @@
          .gamma      (backward_gamma)
      );
  
@@ -468,29 +468,20 @@ diff -ruN a/rtl/trellis_engine.sv b/rtl/trellis_engine.sv
 +
      // Forward start
      // The forward recursion starts from equal metrics at step 0 and then runs on across every
--    // window boundary.
+-    // window boundary. start_metrics_next is the value that the metrics take at the restart tick.
 +    // window boundary, unless the window is flagged. A flagged window starts from state zero at
-+    // 0 and the other states at the floor. The start values come from a flop, because the
-+    // forward ACS loop has no room for a gate.
++    // 0 and the other states at the floor. start_metrics_next is the value that the metrics take
++    // at the restart tick: the retimed ACS loads it into its metric register in the tick of
++    // restart_next, so the flag's read decides both in the same tick.
 +    localparam logic [METRIC_BITS-1:0] FLOOR = 12'hC00;
 +
      logic                     forward_restart_next;
-+    logic                     forward_start_select;
-     logic [4*METRIC_BITS-1:0] forward_start_metrics;
+     logic [4*METRIC_BITS-1:0] forward_start_metrics_next;
  
 -    assign forward_restart_next = forward_first_next;
--    assign forward_start_metrics = '0;
+-    assign forward_start_metrics_next = '0;
 +    assign forward_restart_next = forward_first_next | window_restart;
-+
-+    always_ff @(posedge clk or negedge rst_n) begin
-+        if (!rst_n) begin
-+            forward_start_select <= 1'b0;
-+        end else if (step_valid) begin
-+            forward_start_select <= window_restart;
-+        end
-+    end
-+
-+    assign forward_start_metrics = {{3{FLOOR & {METRIC_BITS{forward_start_select}}}}, METRIC_BITS'(0)};
++    assign forward_start_metrics_next = {{3{FLOOR & {METRIC_BITS{window_restart}}}}, METRIC_BITS'(0)};
  
      // Forward recursion
-     logic [4*METRIC_BITS-1:0] alpha;
+     // The ACS is the retimed form, as the backward one: the metric register takes the start

@@ -89,19 +89,60 @@ module llr_unit
     );
 
     // Alpha normalization
-    metric_t alpha_state [4];
-    metric_t alpha_best;
+    // Each relative metric is the best alpha minus the state's own, clamped to 255, with the best
+    // as maximum4 gives it. The best is one of the four, so the relative metric of state x is the
+    // clamped difference between the winner and x. All 16 differences come from the same
+    // subtractions as the compares, and the win logic selects the clamped ones: the path holds one
+    // 12-bit subtraction, the win logic and a four-way select, where taking the best first put a
+    // select, a second subtraction and the clamp behind the compares. When the modulo compares
+    // leave no winner (the four metrics then span more than half the range, which the ACS never
+    // gives), maximum4 gives 0, and so does the zero term here.
+    function automatic logic [7:0] clamp(input metric_t distance);
+        return distance > 255 ? 8'd255 : distance[7:0];
+    endfunction
+
+    metric_t    alpha_state [4];
+    metric_t    alpha_difference [4][4];
+    logic       alpha_wins [4];
+    logic       alpha_none;
     logic [7:0] relative [4];
 
-    for (genvar x = 0; x < 4; x++) begin : g_relative
-        metric_t distance;
-
-        assign alpha_state[x] = alpha[x*METRIC_BITS +: METRIC_BITS];
-        assign distance = alpha_best - alpha_state[x];
-        assign relative[x] = distance > 255 ? 8'd255 : distance[7:0];
+    for (genvar j = 0; j < 4; j++) begin : g_alpha_state
+        assign alpha_state[j] = alpha[j*METRIC_BITS +: METRIC_BITS];
     end
 
-    assign alpha_best = maximum4(alpha_state[0], alpha_state[1], alpha_state[2], alpha_state[3]);
+    // alpha_difference[j][x] is alpha j minus alpha x
+    for (genvar j = 0; j < 4; j++) begin : g_alpha_row
+        for (genvar x = 0; x < 4; x++) begin : g_alpha_column
+            assign alpha_difference[j][x] = alpha_state[j] - alpha_state[x];
+        end
+    end
+
+    // Ties to the lower index, as in maximum4: j wins when it is not less than every later state
+    // and more than every earlier one
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            alpha_wins[j] = 1'b1;
+            for (int k = 0; k < 4; k++) begin
+                if (k > j) begin
+                    alpha_wins[j] &= !alpha_difference[j][k][METRIC_BITS-1];
+                end
+                if (k < j) begin
+                    alpha_wins[j] &= alpha_difference[k][j][METRIC_BITS-1];
+                end
+            end
+        end
+        alpha_none = !(alpha_wins[0] | alpha_wins[1] | alpha_wins[2] | alpha_wins[3]);
+    end
+
+    always_comb begin
+        for (int x = 0; x < 4; x++) begin
+            relative[x] = clamp(-alpha_state[x]) & {8{alpha_none}};
+            for (int j = 0; j < 4; j++) begin
+                relative[x] |= clamp(alpha_difference[j][x]) & {8{alpha_wins[j]}};
+            end
+        end
+    end
 
     always_ff @(posedge step_clk) begin
         alpha_word <= {relative[3], relative[2], relative[1], relative[0]};

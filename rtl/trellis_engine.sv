@@ -239,27 +239,31 @@ module trellis_engine
 
     // Forward start
     // The forward recursion starts from equal metrics at step 0 and then runs on across every
-    // window boundary.
+    // window boundary. start_metrics_next is the value that the metrics take at the restart tick.
     logic                     forward_restart_next;
-    logic [4*METRIC_BITS-1:0] forward_start_metrics;
+    logic [4*METRIC_BITS-1:0] forward_start_metrics_next;
 
     assign forward_restart_next = forward_first_next;
-    assign forward_start_metrics = '0;
+    assign forward_start_metrics_next = '0;
 
     // Forward recursion
+    // The ACS is the retimed form, as the backward one: the metric register takes the start
+    // metrics at the restart, so the loop and the paths into the alpha normalization start at
+    // that register and not at a restart flop and a select.
     logic [4*METRIC_BITS-1:0] alpha;
 
     acs_radix4 #(
         .BACKWARD     (1'b0),
-        .RESTART_RESET(FORWARD_RESTART_RESET)
+        .RESTART_RESET(FORWARD_RESTART_RESET),
+        .RETIMED      (1'b1)
     ) u_acs_fwd (
         .clk          (clk),
         .rst_n        (rst_n),
         .test_enable  (test_enable),
         .step_valid   (step_valid),
         .restart_next (forward_restart_next),
-        .start_metrics(forward_start_metrics),
-        .start_metrics_next('0),
+        .start_metrics('0),
+        .start_metrics_next(forward_start_metrics_next),
         .gamma        (forward_gamma),
         .metric       (alpha),
         /* verilator lint_off PINCONNECTEMPTY */

@@ -1,6 +1,7 @@
 #!/bin/sh
-# Proves the retimed backward ACS (RETIMED 1) equal to the base form (RETIMED 0) from the first
-# restart tick after a reset on, by k-induction in SymbiYosys, for both restart resets. The miter
+# Proves the retimed ACS (RETIMED 1) equal to the base form (RETIMED 0) from the first restart tick
+# after a reset on, by k-induction in SymbiYosys, in both directions and for both restart resets
+# (the forward and backward ACS both use the retimed form). The miter
 # is tests/cases/acs_retime_miter.sv; the clock gate is a plain wire there (see the miter's header).
 # A file given on the command line replaces rtl/acs_radix4.sv.
 set -eu
@@ -19,8 +20,9 @@ endmodule
 VERILOG
 
 status=0
+for backward in 0 1; do
 for restart_reset in 0 1; do
-    name=reset$restart_reset
+    name=backward${backward}_reset$restart_reset
     cat > "$work/$name.sby" <<SBY
 [options]
 mode prove
@@ -30,7 +32,7 @@ depth 4
 smtbmc yices
 
 [script]
-read_slang --top acs_retime_miter -G RESTART_RESET=$restart_reset leie_demod_pkg.sv clock_gate_wire.sv acs_radix4.sv acs_retime_miter.sv
+read_slang --top acs_retime_miter -G BACKWARD=$backward -G RESTART_RESET=$restart_reset leie_demod_pkg.sv clock_gate_wire.sv acs_radix4.sv acs_retime_miter.sv
 prep -top acs_retime_miter
 async2sync
 
@@ -43,10 +45,11 @@ SBY
     if (cd "$work" && timeout 900 sby -f "$name.sby" > "$name.log" 2>&1) \
         && grep -q "successful proof by k-induction" "$work/$name.log" \
         && grep -q "DONE (PASS" "$work/$name.log"; then
-        echo "acs-retime-equivalence PASS RESTART_RESET=$restart_reset"
+        echo "acs-retime-equivalence PASS BACKWARD=$backward RESTART_RESET=$restart_reset"
     else
-        echo "acs-retime-equivalence FAIL RESTART_RESET=$restart_reset (see $work/$name.log)"
+        echo "acs-retime-equivalence FAIL BACKWARD=$backward RESTART_RESET=$restart_reset (see $work/$name.log)"
         status=1
     fi
+done
 done
 exit $status

@@ -1,14 +1,17 @@
-// Miter of the two forms of the backward ACS, for scripts/acs_retime_equivalence.sh
+// Miter of the two forms of the ACS in either direction, for scripts/acs_retime_equivalence.sh
 //
-// The base form (RETIMED 0) starts each window from start_metrics, which the beta hand-off's second
-// register gives it: that register takes start_metrics_next at every step tick. The retimed form
-// takes start_metrics_next into its metric register at the restart tick itself. The clock gate is
-// replaced by a plain wire here and every clock edge is a step tick: every register of both forms
-// and the modelled hand-off register hang on the same step clock, so a tick without a step changes
-// neither side. From the first restart tick after a reset on, both must give the same metrics.
+// The base form (RETIMED 0) starts each window from start_metrics, which a register gives it: the
+// beta hand-off's second register for the backward ACS, and for the forward ACS the start-select
+// flop of the window-start revision (whose start values are 0 in the base). That register takes
+// start_metrics_next at every step tick. The retimed form takes start_metrics_next into its metric
+// register at the restart tick itself. The clock gate is replaced by a plain wire here and every
+// clock edge is a step tick: every register of both forms and the modelled start register hang on
+// the same step clock, so a tick without a step changes neither side. From the first restart tick
+// after a reset on, both must give the same metrics.
 module acs_retime_miter
     import leie_demod_pkg::*;
 #(
+    parameter bit BACKWARD = 1'b1,
     parameter bit RESTART_RESET = 1'b0
 ) (
     input logic                     clk,
@@ -28,7 +31,7 @@ module acs_retime_miter
     end
 
     acs_radix4 #(
-        .BACKWARD     (1'b1),
+        .BACKWARD     (BACKWARD),
         .RESTART_RESET(RESTART_RESET),
         .RETIMED      (1'b0)
     ) u_base (
@@ -45,7 +48,7 @@ module acs_retime_miter
     );
 
     acs_radix4 #(
-        .BACKWARD     (1'b1),
+        .BACKWARD     (BACKWARD),
         .RESTART_RESET(RESTART_RESET),
         .RETIMED      (1'b1)
     ) u_retimed (
