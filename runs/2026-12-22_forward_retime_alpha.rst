@@ -1,0 +1,91 @@
+Retimed forward ACS and alpha normalization by selected differences
+===================================================================
+
+The run of record of commit f0487dd (``make signoff THREADS=12`` in a clean
+checkout) ended at -0.309 ns of setup. Its placement, which a second clean
+build of the same commit repeated to the last digit, read -1.608 ns (TNS
+-107.065 ns), and the worst class ran from the forward ACS's restart flops
+(``u_acs_fwd.g_current[*].restart_reg``) to ``u_llr_unit.alpha_word``: 32
+endpoints between -1.18 and -1.61 ns. Such a path passes the restart select,
+the maximum of four (six 12-bit compares and a select of the best metric),
+a second 12-bit subtraction of each state's metric from the best and the
+clamp to 255, all in one cycle and across the forward ACS's box to the
+alpha macro's pin row. Slack figures are at the slow corner.
+
+Changes
+-------
+
+- Forward ACS in the retimed form (``RETIMED``), as the backward one since
+  commit aeb3167: the metric register takes the start metrics at the
+  restart tick, so the loop and the paths into the alpha normalization
+  start at the metric register; the four restart flops and their selects
+  are gone. ``scripts/acs_retime_equivalence.sh`` now proves both
+  directions for both restart resets (four proofs, 17 s) and failed on a
+  copy that loads ``start_metrics`` in place of ``start_metrics_next``
+  (all four proofs FAIL).
+- Alpha normalization: the LLR unit forms all 16 differences of the four
+  metrics, decides the winner from their signs as ``maximum4`` does (ties
+  to the lower index) and selects each state's clamped difference from the
+  winner; a term for no winner gives what ``maximum4``'s 0 gave.
+  ``scripts/alpha_equivalence.sh`` proves the unit equal to the LLR unit of
+  commit 4d37aff (Yosys ``equiv_simple``, 1,193 matched signals, under
+  2 s) and failed on three copies: the no-winner term left out, the clamp
+  at 256, and the win of a later state taken from the wrong sign.
+- Window-start patch (``eco/window_start_rtl.patch``): the start-select
+  flop is gone; the window's restart drives ``forward_start_metrics_next``
+  directly, which the retimed ACS loads at the same tick. The revision has
+  18 new flops in place of 19.
+
+Sign-off's lock, design, bench, coverage and mutants items passed on the
+new RTL, base and revision (survivor 3 as before, listed in the Testbench
+document).
+
+Without wires
+-------------
+
+The synthesized netlist at the slow corner with ideal clocks and no wires
+(OpenSTA, ``constraints/func.sdc``), worst arrival per class:
+
+=============================== ============ ============ ================
+Path class                      4d37aff      Forward      Forward retimed
+                                             retimed      and alpha
+                                                          selected
+=============================== ============ ============ ================
+forward loop                    4.597 ns     4.550 ns     4.579 ns
+``u_acs_fwd`` to ``u_llr_unit`` 5.678 ns     5.526 ns     6.376 ns *
+backward loop                   4.324 ns     4.409 ns     4.341 ns
+acquisition loop                4.612 ns     4.629 ns     4.493 ns
+``u_bm_fwd`` to ``u_acs_fwd``   4.713 ns     5.072 ns     4.903 ns
+=============================== ============ ============ ================
+
+\* Without repair the win signals drive 32 loads each through one NOR
+gate (2.44 ns of the 6.38 ns); placement buffers them. Without wires the
+retimed forward ACS gains little, because its start metrics are constant
+0 and its select was a single AND gate per bit.
+
+Placements
+----------
+
+``make place THREADS=12`` from synthesis, each on its own build folder:
+
+=============================== ========= ========== ========= ========= =========
+Placement                       Worst     TNS (ns)   Forward   Acq.      Backward
+                                (ns)                 loop      loop      loop
+=============================== ========= ========== ========= ========= =========
+f0487dd (run of record's flow)  -1.608    -107.065   -0.363    -0.297    -0.492
+forward retimed only            -0.869    -48.579    -0.817    +0.063    +0.002
+491aa4f (both changes)          -0.220    -6.999     +0.067    -0.023    +0.099
+=============================== ========= ========== ========= ========= =========
+
+- With both changes the alpha word paths leave the list. The worst paths
+  (-0.22 ns) run from the forward branch metric ``u_bm_fwd.gamma`` into the
+  forward ACS's metric register, through the candidate add, the compare and
+  the select; then the forward, backward and acquisition loops down to
+  about -0.1 ns.
+- The forward loop of the second row (-0.817 ns) is 0.45 ns worse than the
+  first row's, within the spread that repairs give between placements
+  (run record ACS boxes clear of the pin rows, section Placement variants);
+  the second row was not taken on alone.
+- Placement repair of 491aa4f: -1.288 ns before repair, -0.069 ns after
+  the first pass and 0 after the second, on repair's own estimate; the flow's
+  report above is on the stage's calibrated wire load.
