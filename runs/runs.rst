@@ -78,7 +78,7 @@ passD ECO S, setup skew         final, extracted -0.748   -17.404   +0.029      
 passD ECO S2, skew with delays  final, extracted -0.609   -14.870   +0.017        n/a      0         n/a             S with clock buffers in front of the moved gates, taken into the flow
 f0487dd base (sign-off)         sign-off         -0.309   n/a       +0.062        n/a      0         733,790         make signoff, clean checkout, retimed backward ACS, FAIL (electrical)
 f0487dd revision (sign-off)     sign-off         -0.337   n/a       +0.062        n/a      0         735,900         same run, window-start ECO (128 added, 3 resized), FAIL (electrical)
-f0487dd placement (THREADS 12) placement        -1.608   -107.065  not run       n/a      not run   n/a             second clean build of f0487dd, repeats the run of record's
+f0487dd placement, THREADS 12   placement        -1.608   -107.065  not run       n/a      not run   n/a             second clean build of f0487dd, repeats the run of record's
 forward retimed, placement      placement        -0.869   -48.579   not run       n/a      not run   n/a             forward ACS retimed alone, not taken on alone
 491aa4f placement               placement        -0.220   -6.999    not run       n/a      not run   n/a             forward ACS retimed, alpha by selected differences
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
