@@ -18,8 +18,8 @@ gds = "build/window_start/final/leie_demod.gds"
 start = "build/leie_demod/final/leie_demod.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1"]
-except = ["*in_mark_reg", "*r1_mark_reg", "*r2_mark_reg", "*group_mark*", "*f1_mark_reg", "*f2_mark_reg", "*f3_mark_reg", "*f4_mark_reg", "*window_flag*", "*forward_start_select_reg", "*cfg_window_start_reg", "*reg_window_start_reg", "*held_config[93]*", "clkbuf_eco_acs_west", "clkbuf_delay_eco_acs_west_*"]
-reason = "the revision's 19 new flops join existing clock leaves, so the tree's sinks change while its cells and places do not; the reserved leaf clkbuf_eco_acs_west and its delay buffers (one on the layout of commit 1190d67, three on the present flow's) stand in the base at the same places with no sink, so the start database's tree does not hold them"
+except = ["*in_mark_reg", "*r1_mark_reg", "*r2_mark_reg", "*group_mark*", "*f1_mark_reg", "*f2_mark_reg", "*f3_mark_reg", "*f4_mark_reg", "*window_flag*", "*cfg_window_start_reg", "*reg_window_start_reg", "*held_config[93]*", "clkbuf_eco_acs_west", "clkbuf_delay_eco_acs_west_*"]
+reason = "the revision's 18 new flops join existing clock leaves, so the tree's sinks change while its cells and places do not; the reserved leaf clkbuf_eco_acs_west and its delay buffers (one on the layout of commit 1190d67, three on the present flow's) stand in the base at the same places with no sink, so the start database's tree does not hold them"
 
 # The sheet's disturbance limits; moved and resized together are held to 300
 # by scripts/eco_count.py
