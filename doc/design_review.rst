@@ -149,7 +149,17 @@ turned into a directed test and run on the design as it then stood.
        extraction of the routed ECO of commit a5f3af0 read the backward loop
        at -0.610 ns, the forward loop at -0.019 ns and the acquisition loop
        met (run record Pin-row screen routed, chain ends and delay cells in
-       the routed ECO), so the finding stays open. Earlier: the
+       the routed ECO), so the finding stays open. The backward ACS was
+       then retimed (restart select at the metric register's input, commit
+       aeb3167), and the run of record of commit f0487dd read -0.309 ns at
+       sign-off. Its placement put the forward restart flops and the alpha
+       normalization worst (-1.608 ns); with the forward ACS retimed too and
+       the alpha word formed by selecting the winner's clamped difference
+       (commit 491aa4f, proofs ``scripts/acs_retime_equivalence.sh`` in both
+       directions and ``scripts/alpha_equivalence.sh``), the placement read
+       -0.220 ns with the loops at +0.067 (forward), -0.023 (acquisition)
+       and +0.099 ns (backward) (run record Retimed forward ACS and alpha
+       normalization by selected differences). Earlier: the
        placement groups of the first flow diverged (GPL-0307), and the
        spread backward ACS of the second full pass missed setup at sign-off
        (run record Second full pass).

@@ -356,17 +356,19 @@ The script edits that follow each end on a leaf of our own or a moved pin:
   hung from the free tree where the leaf arrives nearest the mean. The
   input stage's gate, shared by registers across the front end, left its
   port leaves 0.28 to 0.30 ns late.
-- Two groups of flops get leaves of useful skew (``USEFUL_SKEW``), because
-  no placement closes the paths through them. The ACS restart flops launch
-  the worst path of each loop and are clocked 0.30 ns early, since the paths
-  into them come from the window control with time to spare. The retimed
+- The ACS restart flops get leaves of useful skew (``USEFUL_SKEW``),
+  because no placement closed the paths through them. They launch the worst
+  path of each loop and are clocked 0.30 ns early, since the paths into
+  them come from the window control with time to spare. The retimed
   forward and backward ACS have no restart flops (Plan, section
   Add-compare-select), so the pattern finds only those of the acquisition
-  unit. The LLR unit's
-  ``alpha_word`` register takes the forward ACS's metric through the
-  relative-metric logic (a maximum of four and four subtractions, about
-  7 ns at the slow corner) and feeds only the alpha macro's write port, so
-  it is clocked 0.80 ns late.
+  unit. The LLR unit's ``alpha_word`` register was clocked 0.80 ns late
+  while the alpha normalization took the best metric first (about 7 ns at
+  the slow corner). With the selected differences its short paths fell
+  below that skew: the global-route stage of commit c3ed752 hung six hold
+  delay cells (0.7 ns each) on paths from the forward metric register to
+  ``alpha_word`` and read -2.652 ns there. The register hangs on the free
+  tree again.
 - The ECO leaves of the plan (section Provisions for the functional ECO) are
   built as ``clkbuf_eco_*``: ungated ``clk`` leaves of at most 6 scan flops
   beside ``frame_start``, beside the ``clk`` side of ``config_cdc``, in the

@@ -251,13 +251,11 @@ set control_source [clock_source [[$block findInst $ECO_CONTROL_REGISTER] findIT
 lappend eco_leaves [eco_leaf eco_control $control_source [centre [flop_locations $control_source *]] $apb_mean]
 
 # Useful skew
-# Two paths that no placement closes take clock skew, each on leaves of its
-# own (run record Closure of the base revision, section Useful skew). The
-# ACS restart flops launch the worst path of each loop, and the paths into
-# them come from the window control with time to spare, so they clock
-# early. The LLR unit's alpha_word register takes the ACS's metric through
-# the relative-metric logic and feeds only the alpha macro's write port,
-# which has time to spare, so it clocks late.
+# Paths that no placement closes take clock skew, each group on leaves of
+# its own (run record Closure of the base revision, section Useful skew).
+# The ACS restart flops launch the worst path of each loop, and the paths
+# into them come from the window control with time to spare, so they clock
+# early. The list is USEFUL_SKEW in flow/route_config.tcl.
 set skew_leaves {}
 foreach {pattern offset} $USEFUL_SKEW {
     set groups [dict create]

@@ -59,9 +59,13 @@ set CLOCK_PAD_DELAYS 8
 
 # Useful skew: flops by name and their leaves' offset from the register
 # mean (ns), with the reasons in flow/cts.tcl
+# The LLR unit's alpha_word register was clocked 0.80 ns late while the alpha
+# normalization took the best metric first; with the selected differences
+# its short paths needed hold delay cells there, which sat on its long paths
+# too (run record Retimed forward ACS and alpha normalization by selected
+# differences), so it hangs on the free tree again.
 set USEFUL_SKEW {
     u_trellis_engine.u_acs_*.g_current*.restart_reg -0.30
-    u_trellis_engine.u_llr_unit.alpha_word*_reg      0.80
 }
 set PORT_LEAF_SPAN 120
 set ECO_LEAF_SINKS 6

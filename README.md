@@ -146,15 +146,16 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing what is missing. It runs the model's
-tests, the proof that the carry-save ACS equals the frozen one, the
+tests, the proofs that the carry-save ACS equals the frozen one, that the
+retimed ACS equals its base form in both directions and that the alpha
+normalization equals the form it replaced (`make acs-equivalence`), the
 phase-loop cycle count, the four-state reset check, the sign-off function
 checks of both revisions (`signoff run signoff/leie_demod.toml --only
 lock,design,bench,coverage,mutants`, and design, bench, coverage and mutants
 of `signoff/leie_demod_eco.toml` on the patched sources), the flow through
 placement with the early sign-off run and the floorplan check, and the scan
-shift simulation. A clean clone of commit c3827aa passed with an empty
-`HOME` in about 27 minutes on a 15-core machine, beside routing and
-sign-off runs; the commits after it change only documents and records.
+shift simulation. A clean clone of commit f0487dd passed with an empty
+`HOME` in about 15 minutes on a 15-core machine.
 
 ## Building
 
