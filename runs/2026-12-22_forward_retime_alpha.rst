@@ -89,3 +89,47 @@ forward retimed only            -0.869    -48.579    -0.817    +0.063    +0.002
 - Placement repair of 491aa4f: -1.288 ns before repair, -0.069 ns after
   the first pass and 0 after the second, on repair's own estimate; the flow's
   report above is on the stage's calibrated wire load.
+
+First pass of commit c3ed752 (stopped at global route)
+------------------------------------------------------
+
+``make signoff THREADS=12`` in a clean clone of commit c3ed752, whose
+placement repeated the table's last row to the digit. Setup at the slow
+corner, hold at the fast corner, each on the stage's own report:
+
+=============================== ========== =========== ============
+Stage                           Setup (ns) TNS (ns)    Hold (ns)
+=============================== ========== =========== ============
+placement                       -0.220     -6.999      not run
+tree, repaired (repair's own    -0.324     n/a         +0.040
+estimate)
+tree, repaired (stage report)   -1.075     -61.768     +0.040
+global route, before hold       -1.307     -161.405    -0.388
+repair
+global route, after hold repair -2.652     -221.932    -0.048
+and antennas
+=============================== ========== =========== ============
+
+- After the tree (stage report) the worst path is the matched filter's
+  ``f1_phase`` to ``f2_product`` (-1.08 ns), the class that the routed
+  ECO's useful-skew step closed on the earlier run of record. The same
+  point of the f0487dd build read -1.108 ns on repair's estimate, against
+  -0.324 ns here.
+- The global route's hold repair put six ``dlygate4sd3`` cells (0.63 to
+  0.77 ns each) on a path from ``u_acs_fwd.metric_state[25]`` to
+  ``u_llr_unit.alpha_word[22]``, two of them on the metric register's
+  output. ``alpha_word`` hung on a leaf 0.80 ns late (``USEFUL_SKEW``),
+  which suited the old normalization, whose shortest paths were long; the
+  selected differences have short paths (the no-winner term, the
+  differences of equal states), so hold needed delay there, and the cells
+  sat on the long paths as well.
+- Before the hold repair the worst path ran from ``u_bm_acq.gamma`` into
+  the acquisition ACS (-1.31 ns), with a hold delay cell from the tree
+  stage's repair on the gamma register's output: the acquisition ACS's
+  gated branch arrives about 0.85 ns after the register mean (its
+  restart flops' early leaf hangs at the gate's output, 4.41 ns against a
+  target of 3.23 ns), so gamma's short paths into it needed hold delay.
+  This is not changed yet.
+- Detailed routing had started by the flow; the run was stopped there,
+  since global route was 2.65 ns short. Commit 33b170a hangs
+  ``alpha_word`` on the free tree again, and the flow reruns from the tree.

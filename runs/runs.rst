@@ -81,6 +81,8 @@ f0487dd revision (sign-off)     sign-off         -0.337   n/a       +0.062      
 f0487dd placement, THREADS 12   placement        -1.608   -107.065  not run       n/a      not run   n/a             second clean build of f0487dd, repeats the run of record's
 forward retimed, placement      placement        -0.869   -48.579   not run       n/a      not run   n/a             forward ACS retimed alone, not taken on alone
 491aa4f placement               placement        -0.220   -6.999    not run       n/a      not run   n/a             forward ACS retimed, alpha by selected differences
+c3ed752, tree                   clock tree       -1.075   -61.768   +0.040        n/a      not run   n/a             clean clone, alpha_word still 0.80 ns late
+c3ed752, grt                    global route     -2.652   -221.932  -0.048        0        not run   n/a             hold cells on alpha_word paths, stopped, see its record
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports
