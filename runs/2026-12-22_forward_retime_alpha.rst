@@ -133,3 +133,70 @@ and antennas
 - Detailed routing had started by the flow; the run was stopped there,
   since global route was 2.65 ns short. Commit 33b170a hangs
   ``alpha_word`` on the free tree again, and the flow reruns from the tree.
+
+Second pass, commit 33b170a (stopped at global route)
+-----------------------------------------------------
+
+The same clean clone, pulled to commit 33b170a, from the tree on (the
+placement is the first pass's, whose stamp matched):
+
+=============================== ========== =========== ============
+Stage                           Setup (ns) TNS (ns)    Hold (ns)
+=============================== ========== =========== ============
+tree, repaired (stage report)   -0.711     -47.178     +0.040
+global route, before hold       -1.314     -161.915    -0.455
+repair
+global route, at the end        -1.314     -168.149    -0.257
+=============================== ========== =========== ============
+
+- The delay cells on the ``alpha_word`` paths are gone, and the tree reads
+  0.36 ns better than the first pass's.
+- The worst global-route path runs from ``u_bm_acq.gamma[77]`` into
+  ``u_acs_acq.metric_state[15]`` (-1.31 ns). It starts with a hold delay
+  cell from the tree stage's repair (0.76 ns) on the gamma register's
+  output, and its capture clock arrives 0.53 ns before its launch clock.
+- The run was stopped there, since global route was 1.3 ns short; the
+  earlier full pass (relH) read -0.913 ns at this point.
+
+Clock arrivals on the two estimates
+-----------------------------------
+
+Clock arrival at the registers' clock pins, slow corner, mean over each
+group (ns), on the global-route database of the second pass with its tree
+cells held. "Placement" is the estimate with which the tree stage repairs
+(``flow/wire_rc.tcl``, the platform's clock wire values); "global route" is
+a new global route of the same database with the stage's layer
+adjustments; the two right columns are the placement estimate with the
+clock nets' wire values taken from one layer (``set_wire_rc -clock
+-layer``):
+
+=============================== ========= ========= ========= =========
+Group                           Placement Global    Metal3    Metal5
+                                          route
+=============================== ========= ========= ========= =========
+``u_bm_fwd.gamma``              3.837     3.448     3.461     3.010
+``u_acs_fwd.metric_state``      3.780     3.186     3.394     2.933
+``u_bm_acq.gamma``              4.286     3.440     3.711     3.076
+``u_acs_acq.metric_state``      4.914     3.416     4.109     3.183
+``u_bm_bwd.gamma``              3.635     3.278     3.247     2.786
+``u_acs_bwd.metric_state``      3.656     3.289     3.262     2.800
+``u_llr_unit.alpha_word``       3.785     3.606     3.402     2.944
+matched filter ``f2_product``   3.768     3.282     3.395     2.959
+=============================== ========= ========= ========= =========
+
+- On the placement estimate the acquisition ACS is clocked 0.63 ns after
+  its gamma registers; on global routing 0.02 ns before them. Its gate is
+  fed round the end of a macro strip (``clkbuf_corner_1`` and
+  ``clkbuf_split_106``, which the tree stage logs as 1,473 um round the
+  strip), and on the platform's clock wire values (2.49 ohm/um) its
+  registers read 1.5 ns later than on global routing, against 0.2 to
+  0.85 ns for the other groups.
+  The tree stage's hold repair therefore puts delay cells on paths that
+  need none once routed, and they and the real skew land on setup.
+- With the clock nets estimated on Metal5 the skews between the groups come
+  within about 0.15 ns of global routing's (acquisition +0.11 against
+  -0.02 ns, forward -0.08 against -0.26 ns), while every arrival reads
+  about 0.35 ns early. Metal3 leaves the acquisition branch 0.4 ns late.
+- The tree itself is balanced on the same estimate (``flow/cts.tcl``, the
+  leaves' targets), so its leaves are off by the same amounts; only the
+  repair step was tried with the Metal5 values (next section).

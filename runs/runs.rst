@@ -83,6 +83,8 @@ forward retimed, placement      placement        -0.869   -48.579   not run     
 491aa4f placement               placement        -0.220   -6.999    not run       n/a      not run   n/a             forward ACS retimed, alpha by selected differences
 c3ed752, tree                   clock tree       -1.075   -61.768   +0.040        n/a      not run   n/a             clean clone, alpha_word still 0.80 ns late
 c3ed752, grt                    global route     -2.652   -221.932  -0.048        0        not run   n/a             hold cells on alpha_word paths, stopped, see its record
+33b170a, tree                   clock tree       -0.711   -47.178   +0.040        n/a      not run   n/a             same clone from the tree, alpha_word on the free tree
+33b170a, grt                    global route     -1.314   -168.149  -0.257        0        not run   n/a             hold cells from the tree stage on gamma, stopped, see its record
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports
