@@ -200,3 +200,37 @@ matched filter ``f2_product``   3.768     3.282     3.395     2.959
 - The tree itself is balanced on the same estimate (``flow/cts.tcl``, the
   leaves' targets), so its leaves are off by the same amounts; only the
   repair step was tried with the Metal5 values (next section).
+
+Tree repair with the clock nets on Metal5 (stopped at global route)
+-------------------------------------------------------------------
+
+``flow/cts_repair.tcl`` with ``set_wire_rc -clock -layer Metal5`` after the
+wire values, run by hand on the second pass's tree (``cts/tree.odb``,
+THREADS 12), then ``flow/grt.tcl`` on its result; the tree itself is the
+second pass's, balanced on the platform's clock values. The flow takes
+the line with this section.
+
+=============================== ========== =========== ============ =========
+Stage                           Setup (ns) TNS (ns)    Hold (ns)    Hold
+                                                                    cells
+=============================== ========== =========== ============ =========
+tree, repaired (its estimate)   -0.970     -32.835     +0.039       435
+global route, before hold       -1.156     -90.041     -0.370
+repair
+global route, at the end        -1.193     -99.549     +0.040
+second pass at the end, for     -1.314     -168.149    -0.257       562 (tree)
+comparison
+=============================== ========== =========== ============ =========
+
+- TNS at global route fell by 41% and hold is met there, with 127 hold
+  cells fewer from the tree stage. The worst slack moved by 0.12 ns only.
+- The worst path now runs from ``u_bm_fwd.gamma[1]`` (clock at 3.92 ns,
+  through ``clkbuf_split_104``, a driver the tree stage adds round a macro
+  strip) into ``u_acs_fwd.metric_state[0]`` (clock at 2.87 ns): the capture
+  is 1.05 ns ahead of the launch. On global routing the forward gamma
+  registers' clocks spread from 3.23 to 3.92 ns and the forward metric
+  register's from 3.17 to 3.19 ns (table above). The tree's leaves were
+  balanced on the platform's clock values, so this skew comes from the tree
+  stage itself; the next change is to balance the tree on the same clock
+  estimate (``flow/cts.tcl``), which needs a tree run of about 75 minutes
+  and was not made here.

@@ -85,6 +85,7 @@ c3ed752, tree                   clock tree       -1.075   -61.768   +0.040      
 c3ed752, grt                    global route     -2.652   -221.932  -0.048        0        not run   n/a             hold cells on alpha_word paths, stopped, see its record
 33b170a, tree                   clock tree       -0.711   -47.178   +0.040        n/a      not run   n/a             same clone from the tree, alpha_word on the free tree
 33b170a, grt                    global route     -1.314   -168.149  -0.257        0        not run   n/a             hold cells from the tree stage on gamma, stopped, see its record
+33b170a, Metal5 tree repair     global route     -1.193   -99.549   +0.040        0        not run   n/a             clock nets on Metal5 in the tree repair, stopped, see its record
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports

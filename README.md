@@ -79,7 +79,16 @@ forms each relative alpha by selecting the winner's clamped difference
 -0.220 ns. A first pass through the flow (commit c3ed752) lost that at
 global route (-2.652 ns), because the `alpha_word` register still hung on a
 leaf 0.80 ns late, which made the hold repair put delay cells on its paths;
-commit 33b170a takes that leaf away. None of these commits has been through
+commit 33b170a takes that leaf away. Its second pass read -1.314 ns at
+global route: the tree stage balances and repairs on the platform's clock
+wire values, which put the acquisition ACS 0.63 ns after its gamma
+registers where global routing puts it level, so hold delay cells went onto
+paths that need none and the tree's skews land on setup. Estimating the
+clock nets on Metal5 in the tree's repair (now in the flow) took global
+route to -1.193 ns (TNS -168 to -100 ns); the worst path is then a
+forward gamma register clocked 1.05 ns after the forward metric register,
+a skew of the tree itself, whose balancing still uses the platform's
+values. None of these commits has been through detailed routing or
 sign-off (run record "Retimed forward ACS and alpha normalization by
 selected differences").
 
