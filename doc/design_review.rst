@@ -159,7 +159,11 @@ turned into a directed test and run on the design as it then stood.
        directions and ``scripts/alpha_equivalence.sh``), the placement read
        -0.220 ns with the loops at +0.067 (forward), -0.023 (acquisition)
        and +0.099 ns (backward) (run record Retimed forward ACS and alpha
-       normalization by selected differences). Earlier: the
+       normalization by selected differences). Its passes through the flow
+       stopped at global route (-1.314 ns, then -1.193 ns with the tree
+       repair's clock nets on Metal5) on clock skew between the gamma
+       registers and the ACS, not on the loops, so the finding stays open
+       until a routed layout of it has been through sign-off. Earlier: the
        placement groups of the first flow diverged (GPL-0307), and the
        spread backward ACS of the second full pass missed setup at sign-off
        (run record Second full pass).
