@@ -161,8 +161,9 @@ turned into a directed test and run on the design as it then stood.
        and +0.099 ns (backward) (run record Retimed forward ACS and alpha
        normalization by selected differences). Its passes through the flow
        stopped at global route (-1.314 ns, then -1.193 ns with the tree
-       repair's clock nets on Metal5) on clock skew between the gamma
-       registers and the ACS, not on the loops, so the finding stays open
+       repair's clock nets on Metal5), where the worst paths ran from the
+       gamma registers into the ACS with the capture clocked 0.5 to
+       1.05 ns ahead of the launch, so the finding stays open
        until a routed layout of it has been through sign-off. Earlier: the
        placement groups of the first flow diverged (GPL-0307), and the
        spread backward ACS of the second full pass missed setup at sign-off
