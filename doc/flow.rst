@@ -184,6 +184,21 @@ scale on top of ``WIRE_CAP_SCALE``, so that repair at placement and after
 the tree aims at the slow corner as sign-off times it. Up to the clock-strip
 pass both corners had the nominal estimate.
 
+Clock nets are estimated on Metal5's layer values at every corner
+(``set_wire_rc -clock -layer Metal5`` in ``flow/wire_rc.tcl``), for the
+tree builder, the leaf edits and the repair after the tree. On the
+platform's clock wire values (2.5 ohm/um, against 0.68 on Metal5) the tree
+stage read the acquisition ACS 0.63 ns after its gamma registers, where
+global routing put it 0.02 ns before them, and hold repair there put delay
+cells on gamma outputs that need none once routed. On Metal5 each group's
+mean arrival came within about 0.15 ns of global routing's relative to the
+others, about 0.35 ns early in absolute terms (run record Retimed forward
+ACS and alpha normalization by selected differences, section Clock arrivals
+on the two estimates). With the repair alone on Metal5 the tree, still
+balanced on the platform's values, kept 1.05 ns of skew between ``bm_fwd``'s
+gamma and the forward ACS at global route, so the tree is now built on the
+same estimate.
+
 Placement reads ``constraints/func.sdc``, whose derates of 5% early and late
 on cells and nets apply to every figure below, with the slow and fast corners
 loaded (the SRAM fast view is characterized at -55 C against the cells'
@@ -397,8 +412,9 @@ After the tree builder every clock net is taken in order of its driver's
 arrival. A load more than 300 um round a strip moves to the output of its
 own branch on its side, within 300 um, whose arrival is nearest the load's
 present estimate, with delay buffers if that output is early. A detour of
-300 um costs about 0.03 ns (the wire's Elmore delay and a ``buf_16``'s
-charge of it), 1,600 um about 0.54 ns. Where the nearest output would leave
+300 um costs about 0.01 ns (the wire's Elmore delay and a ``buf_16``'s
+charge of it, on the Metal5 values that the estimates give clock nets),
+1,600 um about 0.12 ns. Where the nearest output would leave
 the load later than the detour does, the load is fed through a ``buf_16``
 beside the strip's end, so that the estimates see the real length of the
 wire and the buffer drives its second half.

@@ -8,14 +8,7 @@ read_corners
 read_db $::env(INPUT)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source flow/wire_rc.tcl
-# Clock nets are estimated on Metal5. On the platform's clock wire values
-# the acquisition ACS read 0.63 ns after its gamma registers where global
-# routing put it 0.02 ns before them, and hold repair here put delay cells
-# on paths that need none once routed; on Metal5 the groups' skews came
-# within about 0.15 ns of global routing's (run record Retimed forward ACS
-# and alpha normalization by selected differences, section Clock arrivals
-# on the two estimates).
-set_wire_rc -clock -layer Metal5
+# flow/wire_rc.tcl estimates clock nets on Metal5
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use [concat $DONT_USE $REPAIR_DONT_USE]
 set_max_transition $MAX_TRANSITION [current_design]

@@ -27,16 +27,18 @@ set CLOCK_GATE_KEEP {u_config_cdc.* u_trellis_engine.u_acs_*.u_step_gate.*}
 # Macro strips: a gap narrower than this (um) counts as closed, and a clock
 # net whose route must go round a strip by more than the limit (um) is cut
 # along the strip or given a driver on the far side (flow/strips.tcl).
-# A detour of 300 um costs a clock net about 0.03 ns (the wire's Elmore delay
-# and a buf_16's charge of it, with the platform's clock wire values below),
-# 1,600 um about 0.54 ns: a crossing load moves only where its new driver
-# comes nearer its arrival than the detour would leave it.
+# A detour of 300 um costs a clock net about 0.010 ns (the wire's Elmore
+# delay and a buf_16's charge of it, with the Metal5 values below that
+# flow/wire_rc.tcl gives clock nets), 1,600 um about 0.12 ns: a crossing
+# load moves only where its new driver comes nearer its arrival than the
+# detour would leave it.
 set STRIP_GAP_OPEN 30
 set STRIP_DETOUR_LIMIT 300
-# Clock wire resistance (kohm/um) and capacitance (pF/um) of the platform,
-# and a buf_16's drive resistance (kohm), for that estimate
-set CLOCK_WIRE_R 2.48603E-03
-set CLOCK_WIRE_C 1.44812E-04
+# Clock wire resistance (kohm/um) and capacitance (pF/um) of Metal5 in the
+# platform's layer values, and a buf_16's drive resistance (kohm), for that
+# estimate
+set CLOCK_WIRE_R 6.84051E-04
+set CLOCK_WIRE_C 8.57431E-05
 set CLOCK_DRIVER_R 0.3
 
 # SRAM clock pins run ahead of the register leaves by this much (ns)
