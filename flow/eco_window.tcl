@@ -45,6 +45,7 @@ set SCAN_OUT_PORTS {scan_out*}
 set ::cell_functions [read_functions $CELL_LIB_SLOW]
 load_new_netlist $::env(NETLIST)
 load_db_netlist
+puts "register array flops renamed: [match_register_words]"
 index_db_nets
 lassign [compare_netlists] changed added
 puts "netlists: [llength $changed] changed endpoints, [llength $added] new registers"

@@ -209,6 +209,88 @@ proc load_db_netlist {} {
     }
 }
 
+# Register arrays in words
+# Yosys maps a register array such as the LLR unit's transition sums to
+# flops named ARRAY[word][bit], and its port sharing may widen the words: the
+# base's 16 words of 12 bits came out of the patched synthesis as 4 words of
+# 48 bits, the same 192 flops under other names. Where both netlists hold an
+# array with the same number of flops in full words of another width, the
+# new netlist's flops take the database's names by their place in the array,
+# word times width plus bit. The simulation words check the result: a wrong
+# order would show as changed endpoints on every reader of the array.
+proc array_flops {names} {
+    set arrays [dict create]
+    foreach name $names {
+        if {[regexp {^(.*)\\?\[([0-9]+)\\?\]\\?\[([0-9]+)\\?\](_reg)$} $name -> base word bit suffix]} {
+            dict lappend arrays [string trimright $base "\\"] [list $word $bit $name]
+        }
+    }
+    return $arrays
+}
+
+proc array_shape {members} {
+    set words [lsort -unique -integer [lmap member $members {lindex $member 0}]]
+    set bits [lsort -unique -integer [lmap member $members {lindex $member 1}]]
+    set width [llength $bits]
+    if {[llength $members] != [llength $words] * $width || [lindex $words end] != [llength $words] - 1
+            || [lindex $bits end] != $width - 1} {
+        return 0
+    }
+    return $width
+}
+
+proc match_register_words {} {
+    set new_arrays [array_flops [lmap name [array names ::new_cell] {
+        if {[cell_kind [lindex $::new_cell($name) 0]] ne "sequential"} continue
+        set name
+    }]]
+    set db_arrays [array_flops [lmap name [array names ::db_cell] {
+        if {[cell_kind [lindex $::db_cell($name) 0]] ne "sequential"} continue
+        set name
+    }]]
+    set renamed 0
+    dict for {base members} $new_arrays {
+        if {![dict exists $db_arrays $base]} continue
+        set db_members [dict get $db_arrays $base]
+        set new_width [array_shape $members]
+        set db_width [array_shape $db_members]
+        if {$new_width == $db_width || !$new_width || !$db_width || [llength $members] != [llength $db_members]} continue
+        set db_name [dict create]
+        foreach member $db_members {
+            lassign $member word bit name
+            dict set db_name [expr {$word * $db_width + $bit}] $name
+        }
+        set moves {}
+        foreach member $members {
+            lassign $member word bit name
+            lappend moves $name [dict get $db_name [expr {$word * $new_width + $bit}]]
+        }
+        set drivers {}
+        foreach {old new} $moves {
+            foreach {pin net} [lindex $::new_cell($old) 1] {
+                if {[info exists ::new_driver($net)] && [lindex $::new_driver($net) 0] eq $old} {
+                    lappend drivers $net [list $new $pin]
+                }
+            }
+            set cell($new) $::new_cell($old)
+        }
+        foreach {old new} $moves {
+            unset ::new_cell($old)
+        }
+        foreach {old new} $moves {
+            set ::new_cell($new) $cell($new)
+        }
+        foreach {net driver} $drivers {
+            set ::new_driver($net) $driver
+        }
+        unset cell
+        puts [format "register array %s: %d flops in words of %d bits take the database's words of %d bits" \
+            $base [llength $members] $new_width $db_width]
+        incr renamed [llength $members]
+    }
+    return $renamed
+}
+
 # Word of a net on one side, new or db
 # Cones are walked by recursion, as deep as the longest path between registers
 interp recursionlimit {} 100000
