@@ -352,6 +352,41 @@ proc unindex {net} {
     }
 }
 
+# Nets beyond a substitution
+# A substituted net carries the new function, and so may every database net
+# in its fan-out up to the registers, while the index still holds their base
+# words. Taken for a copy's input by their old word, such a net closed a loop
+# through the copy. Those nets leave the index, and a net of the new netlist
+# mapped to one of them is mapped again.
+proc unindex_fanout {net {cone ""}} {
+    set seen [dict create [$net getName] 1]
+    set todo [list $net]
+    while {[llength $todo]} {
+        set current [lindex $todo end]
+        set todo [lrange $todo 0 end-1]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[cell_kind [[$inst getMaster] getName]] ne "logic"} continue
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                set next [$output getNet]
+                set name [$next getName]
+                if {[dict exists $seen $name]} continue
+                # Before the edits, only the loads that a substitution moves
+                # (those whose output lies in the changed cone) lead on
+                if {$cone ne "" && $current eq $net && ![dict exists $cone $name]} continue
+                dict set seen $name 1
+                lappend todo $next
+                if {[info exists ::db_value($name)]} {
+                    unindex $name
+                }
+                set ::db_tainted($name) 1
+            }
+        }
+    }
+}
+
 # Clock root of a pin: the clock port, the clock gate behind buffers, or a tie
 proc new_clock_root {net} {
     while {[info exists ::new_driver($net)]} {
@@ -705,6 +740,15 @@ proc complement_master {master} {
 
 proc apply_substitutions {substitutions cone} {
     set block [ord::get_db_block]
+    # Every net that a substitution will change leaves the index first, so
+    # that no copy reads one by its base word before a later substitution
+    # changes it: a copy read a base nor2 that the next substitution then
+    # fed from a copy behind the first, which closed a loop.
+    foreach substitution $substitutions {
+        dict for {root inverted} [lindex $substitution 1] {
+            unindex_fanout [$block findNet $root] $cone
+        }
+    }
     foreach substitution $substitutions {
         lassign $substitution net roots
         lassign $::new_driver($net) inst pin
@@ -771,6 +815,7 @@ proc apply_substitutions {substitutions cone} {
                     lappend ::db_by_value([value_key $value]) [$member getName]
                 }
                 set ::db_driver($root) [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+                unindex_fanout [$block findNet $root]
             } else {
                 add_db_net $output $value
                 set keys [dict create]
@@ -786,6 +831,7 @@ proc apply_substitutions {substitutions cone} {
                         lappend ::db_by_value([value_key $value]) [$member getName]
                     }
                 }
+                unindex_fanout $output
             }
         }
     }
@@ -955,7 +1001,7 @@ proc tie_net {value place} {
 # take the branches of a buffered tree nearest to them. Kept, the resets of
 # all new flops of one clock hung on the branch nearest the first of them.
 proc db_net_for {net place} {
-    if {[info exists ::net_map($net)]} {
+    if {[info exists ::net_map($net)] && ![info exists ::db_tainted([$::net_map($net) getName])]} {
         return $::net_map($net)
     }
     set value [net_value new $net]
