@@ -130,15 +130,54 @@ proc recentre_leaves {clock patterns tolerance} {
             }
             set pin [[$feeder getInst] findITerm CLK]
         }
-        incr moved [hang_nearer $pin $arrival $target $patterns "leaf $name"]
+        set hung [hang_nearer $pin $arrival $target $patterns "leaf $name"]
+        if {!$hung && $arrival < $target - $tolerance} {
+            set hung [slow_leaf $buffer $arrival $target]
+        }
+        incr moved $hung
     }
     return $moved
+}
+
+# An early leaf that no output of its branch brings nearer the mean takes a
+# weaker buffer. On the layout of commit 2bedacc three port leaves of the
+# input stage's gate copy sat 0.21 ns before the register mean (the window
+# is 0.214 ns) behind the copy's only buffer. A weaker master leaves the
+# leaf's nets and wires as they are, and is taken only while the slew at
+# its clock pins stays within LEAF_SLEW_LIMIT at the slow corner.
+set ::LEAF_SLOWER_MASTERS {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set ::LEAF_SLEW_LIMIT 0.15
+proc slow_leaf {buffer arrival target} {
+    set original [[$buffer getMaster] getName]
+    set best [list [expr {abs($arrival - $target)}] $original $arrival]
+    foreach master $::LEAF_SLOWER_MASTERS {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        lassign [leaf_arrival $buffer] sinks later
+        set slew 0
+        foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set slew [expr {max($slew, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+            }
+        }
+        if {$slew <= $::LEAF_SLEW_LIMIT && abs($later - $target) < [lindex $best 0]} {
+            set best [list [expr {abs($later - $target)}] $master $later]
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    puts [format "leaf %s: %.3f ns for %.3f ns, %s in place of %s (%.3f ns)" [$buffer getName] $arrival $target \
+        [lindex $best 1] $original [lindex $best 2]]
+    return [expr {[lindex $best 1] ne $original}]
 }
 
 # The clock pin (a leaf's input or a gate's clock) hung again from the output
 # of its own branch that brings arrival, the arrival it now gives below it,
 # nearest the target, within reach and never across a strip, nor from below
 # itself or from a leaf that matches one of the patterns. Returns 1 if moved.
+# The delay buffers in front of the tree stage's port and ECO leaves belong
+# to those leaves: the routed ECO of commit 2bedacc hung the forward ACS's
+# step gate from one in front of the empty leaf eco_acs_west, whose arrival
+# then rose to 0.232 ns after the register mean.
+set ::LEAF_DELAY_PATTERNS {clkbuf_delay_port_* clkbuf_delay_eco_*}
 proc hang_nearer {pin arrival target patterns label} {
     set block [ord::get_db_block]
     set reach [expr {$::CLOCK_LEAF_REACH * [$block getDbUnitsPerMicron]}]
@@ -149,7 +188,7 @@ proc hang_nearer {pin arrival target patterns label} {
     dict set below [$pin getInst] 1
     foreach driver [branch_drivers [clock_source $pin]] {
         if {[dict exists $below [$driver getInst]] || [crosses $driver $x $y]} continue
-        if {[lsearch -exact [lmap pattern $patterns {string match $pattern [[$driver getInst] getName]}] 1] >= 0} continue
+        if {[lsearch -exact [lmap pattern [concat $patterns $::LEAF_DELAY_PATTERNS] {string match $pattern [[$driver getInst] getName]}] 1] >= 0} continue
         lassign [$driver getAvgXY] found xd yd
         if {abs($xd - $x) + abs($yd - $y) > $reach} continue
         set error [expr {abs([slow_arrival [pin_name $driver]] + $delta - $target)}]
