@@ -561,7 +561,18 @@ order, with the procedures it shares with the window-start ECO in
    stage's port registers up to 0.37 ns after the register mean, outside
    the window of 3% of the period. A leaf whose sinks lie more than 0.10 ns
    from the mean is hung again, at its gate's copy or at its own input,
-   from the output of its own branch that brings it nearest.
+   from the output of its own branch that brings it nearest. An early leaf
+   that no output brings nearer takes a weaker buffer master (``buf_4``,
+   ``buf_2`` or ``buf_1``, the one nearest the mean) while the slew at its
+   clock pins stays within 0.15 ns at the slow corner; the swap keeps its
+   nets and wires. On the layout of commit 2bedacc three port leaves behind
+   the only buffer of an input-stage gate copy sat at -0.217 ns and failed
+   ``scripts/clock_groups.tcl``; with ``buf_2`` they came to -0.164 ns (run
+   record Clock tree on the Metal5 clock estimate, section Sign-off of that
+   layout, and the port-register window). The delay buffers in front of the
+   port and ECO leaves (``clkbuf_delay_port_*``, ``clkbuf_delay_eco_*``)
+   belong to those leaves and drive no other clock pin: the setup skew
+   below once hung a gate on one and took the empty ECO leaf to +0.232 ns.
 5. Scan chain ends recentred (``recentre_chain_ends``). Sign-off counts
    the first and last flop of each ``clk`` chain among the port registers,
    because ``scan_in`` and ``scan_out`` are ports timed against ``clk``,
@@ -674,6 +685,19 @@ those gets a copy of its new gate, and the rest of the change is copied back
 to nets that already exist. Gates left without a load are swept, and after
 repair the whole database is simulated again: any endpoint that differs
 from the new netlist stops the stage.
+
+Yosys may map a register array with its words widened: with the retimed
+forward ACS the patched synthesis gave the LLR unit's 16 transition sums of
+12 bits as 4 words of 48 bits, the same 192 flops under other names, and the
+comparison stopped on 49 registers missing from the new netlist. Where both
+netlists hold an array with the same number of flops in full words of
+different width, the new netlist's flops take the database's names by their
+place in the array (word times width plus bit); the simulation checks the
+mapping, since a wrong order would change every reader of the array. A
+substitution changes the function of the base nets beyond it, so all of
+those leave the index of simulated values before any copy is wired: a copy
+had read a base net by its old value that the next substitution then fed
+from a gate behind that copy, which closed a combinational loop.
 
 Each new flop joins the leaf of its own clock branch with room that lies
 nearest its logic (the registers, macros and ports within six gates of its

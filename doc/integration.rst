@@ -225,7 +225,7 @@ base, commit 9518f86 (run of record)          422 to 426     260       3,238
 window-start revision on it (same run)        422 to 430     262       3,257
 ============================================= ============== ========= ======
 
-The revision's 19 new flops join the chains of their own clock. How the
+The revision's 18 new flops join the chains of their own clock. How the
 chains are traced and shifted in simulation is described in Scan and Reset
 Checks.
 
