@@ -163,8 +163,13 @@ turned into a directed test and run on the design as it then stood.
        stopped at global route (-1.314 ns, then -1.193 ns with the tree
        repair's clock nets on Metal5), where the worst paths ran from the
        gamma registers into the ACS with the capture clocked 0.5 to
-       1.05 ns ahead of the launch, so the finding stays open
-       until a routed layout of it has been through sign-off. Earlier: the
+       1.05 ns ahead of the launch. With the tree built on the same Metal5
+       clock estimate (commit 53a467c) global route read -0.450 ns, and the
+       run of record of commit 2d71d77 passed sign-off with setup
+       +0.181 ns (+0.163 ns in the window-start revision) and every loop
+       met (run record Clock tree on the Metal5 clock estimate, and the run
+       of record of commit 2d71d77). The finding is closed by that run; the
+       update stays one step per clock. Earlier: the
        placement groups of the first flow diverged (GPL-0307), and the
        spread backward ACS of the second full pass missed setup at sign-off
        (run record Second full pass).

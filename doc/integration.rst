@@ -11,12 +11,10 @@ die 1,916.16 by 1,277.64 um (2.448 mm2). The core's south-west corner is at
 abstract gives them.
 
 The layout figures in these notes come from the run of record, ``make
-signoff`` in a clean checkout of commit 9518f86 (the screened placement
-through the routed ECO of commit 8950ad9, and the window-start revision
-made on it in that run), and from ``make views-base`` and ``make views-eco``
-run after it in the same checkout. That layout is not signed off (setup and
-electrical items are open) and will change before delivery. Each figure
-names the run that made it.
+signoff THREADS=12`` in a clean checkout of commit 2d71d77 (run record
+Clock tree on the Metal5 clock estimate, and the run of record of commit
+2d71d77), and from ``make views-base`` and ``make views-eco`` run before it
+in the same checkout. Each figure names the run that made it.
 
 The block is hardened flat as one level, so the flat timing that a
 hierarchy would need is the block's own sign-off timing. There is no
@@ -107,19 +105,19 @@ and a ``max_clock_tree_path`` arc, whose rise values are the earliest and
 the latest arrival of the clock's rising edge at a register or SRAM of the
 block. The setup and hold values at the inputs and the clock-to-output
 delays already include this latency. The views made from the final
-databases of the run of record (commit 9518f86) give these rise values, the
+databases of the run of record (commit 2d71d77) give these rise values, the
 first entry of each arc's table:
 
 =========== ======== ============== ============ ============== ============
 Clock       Corner   Base earliest  Base latest  ECO earliest   ECO latest
                      (ns)           (ns)         (ns)           (ns)
 =========== ======== ============== ============ ============== ============
-``clk``     slow     1.986          3.763        1.986          3.765
-``clk``     typical  1.318          2.407        1.318          2.409
-``clk``     fast     0.946          1.669        0.946          1.670
-``apb_clk`` slow     0.767          1.043        0.769          1.047
-``apb_clk`` typical  0.493          0.672        0.494          0.676
-``apb_clk`` fast     0.338          0.458        0.338          0.463
+``clk``     slow     1.588          2.750        1.570          2.750
+``clk``     typical  1.040          1.809        1.027          1.809
+``clk``     fast     0.737          1.295        0.726          1.295
+``apb_clk`` slow     0.745          1.056        0.745          1.046
+``apb_clk`` typical  0.478          0.672        0.478          0.666
+``apb_clk`` fast     0.328          0.452        0.328          0.449
 =========== ======== ============== ============ ============== ============
 
 Each Liberty view is written in a session of its own with only its corner
@@ -184,11 +182,11 @@ block's IR figure, which must then be rerun with the real pitch.
 
 The specification's limit for static IR drop inside the block is 3% of the
 supply on each rail (36 mV at 1.2 V). With the sources above, the run of
-record (commit 9518f86, run record "Pin-row screen routed, chain ends and
-delay cells in the routed ECO") found 0.080% (0.96 mV) on the worse rail at
-123.6 mW, so the block uses about 3% of its share. The window-start
-revision's sign-off in the same run found the same 0.080%. The figure will be taken again on the delivered layout. The drop
-in the chip's grid up to the crossings adds to the block's and must be
+record (commit 2d71d77, run record Clock tree on the Metal5 clock estimate,
+and the run of record of commit 2d71d77) found 0.069% (0.83 mV) on the
+worse rail at 121.97 mW, so the block uses about 2.3% of its share.
+The window-start revision's sign-off in the same run found 0.070%
+(0.835 mV) at 122.13 mW. The drop in the chip's grid up to the crossings adds to the block's and must be
 budgeted by the chip.
 
 Keep-out
@@ -221,8 +219,8 @@ each final database traced these chains:
 ============================================= ============== ========= ======
 Layout                                        Chains 0 to 6  Chain 7   Flops
 ============================================= ============== ========= ======
-base, commit 9518f86 (run of record)          422 to 426     260       3,238
-window-start revision on it (same run)        422 to 430     262       3,257
+base, commit 2d71d77 (run of record)          414 to 418     260       3,182
+window-start revision on it (same run)        418 to 425     262       3,200
 ============================================= ============== ========= ======
 
 The revision's 18 new flops join the chains of their own clock. How the
@@ -359,18 +357,18 @@ above, each built from its own final database.
 Status of the views
 -------------------
 
-The views of both revisions were made again after the run of record, in
-the same clean checkout of commit 9518f86 and its build folder. ``make
-views-base`` and ``make views-eco`` took about 5 minutes each at
-``THREADS=8``, and every check passed:
+The views of both revisions were made in the clean checkout of commit
+2d71d77 of the run of record, from its final databases, just before its
+sign-off run (``make views-base`` and ``make views-eco`` at ``THREADS=4``,
+about 5 minutes each), and every check passed:
 
 =============== ==================================== ====================================
 View            Base                                 Window-start revision
 =============== ==================================== ====================================
 LEF             178 signal pins on their edges,      the same, keep-out free
                 2 supply pins, keep-out free
-netlist         links with 51,561 cells              links with 51,677 cells
-SPEF            every loaded driver annotated, 699   697 drivers without load, each
+netlist         links with 50,717 cells              links with 50,839 cells
+SPEF            every loaded driver annotated, 643   641 drivers without load, each
                 drivers without load, each corner    corner
 Liberty         each at its corner's voltage and     the same
                 temperature, insertion falling
@@ -379,7 +377,5 @@ SDC             ``func`` and ``shift`` read on the   the same
                 netlist, ``check_setup`` clean
 =============== ==================================== ====================================
 
-Both manifests name the flow commit with a ``-dirty`` mark, because the
-sign-off run before them had rewritten ``runs/signoff.csv`` in that
-checkout (``--record``). The views are to be made again on the delivered
-layout.
+Both manifests (``views.txt``) name the flow commit 2d71d77 without a
+``-dirty`` mark.

@@ -86,6 +86,13 @@ c3ed752, grt                    global route     -2.652   -221.932  -0.048      
 33b170a, tree                   clock tree       -0.711   -47.178   +0.040        n/a      not run   n/a             same clone from the tree, alpha_word on the free tree
 33b170a, grt                    global route     -1.314   -168.149  -0.257        0        not run   n/a             hold cells from the tree stage on gamma, stopped, see its record
 33b170a, Metal5 tree repair     global route     -1.193   -99.549   +0.040        0        not run   n/a             clock nets on Metal5 in the tree repair, stopped, see its record
+511fc68 flow, routed            sign-off timing  -0.562   -19.3     +0.033        0        not run   n/a             Metal5 repair only on the old tree, see its record
+53a467c, tree                   clock tree       -0.558   -20.467   +0.040        n/a      not run   n/a             tree on the Metal5 clock estimate
+53a467c, grt                    global route     -0.450   -37.142   +0.020        0        not run   n/a             same clone
+53a467c, final                  final            +0.013   0.000     +0.015        0        0         n/a             same clone, routed ECO
+2bedacc, signoff-base           sign-off         +0.182   0         +0.063        0        0         729,391         SIGNOFF PASS; own clock_groups failed
+06e6544, final                  final            -0.007   -0.007    +0.015        0        0         n/a             ECO leaf masters, same routed database
+2d71d77, make signoff           sign-off         +0.181   0         +0.063        0        0         729,284         run of record, both revisions SIGNOFF PASS
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports
