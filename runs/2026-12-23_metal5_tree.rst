@@ -220,3 +220,21 @@ Worst-path excerpt of the final stage (flow extraction, slow corner,
 ``final/setup_path.rpt``): ``u_trellis_engine.u_bm_fwd.gamma[12]_reg`` to
 ``u_trellis_engine.u_acs_fwd.metric_state[14]_reg``, -0.007 ns; sign-off's
 own extraction and derates read the block at +0.181 ns.
+
+Release 1.0
+-----------
+
+In the same checkout, after the run of record (its ``runs/signoff.csv``
+rewritten by ``--record``, as committed in 66b1c9e), both configurations
+ran with the release bars, side by side with ``-j 7`` each (about 15 minutes):
+``signoff run signoff/leie_demod.toml --release --out
+build/signoff/release_base`` and the same for ``leie_demod_eco.toml``.
+
+::
+
+    SIGNOFF PASS leie_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS leie_demod_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The record item passed (every figure within 2% of ``runs/signoff.csv``);
+setup, hold, area, power and IR drop came out equal to the run of record's
+to the last digit. Release 1.0 is the design and flow of commit 2d71d77.

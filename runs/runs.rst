@@ -93,6 +93,7 @@ c3ed752, grt                    global route     -2.652   -221.932  -0.048      
 2bedacc, signoff-base           sign-off         +0.182   0         +0.063        0        0         729,391         SIGNOFF PASS; own clock_groups failed
 06e6544, final                  final            -0.007   -0.007    +0.015        0        0         n/a             ECO leaf masters, same routed database
 2d71d77, make signoff           sign-off         +0.181   0         +0.063        0        0         729,284         run of record, both revisions SIGNOFF PASS
+2d71d77, release                sign-off         +0.181   0         +0.063        0        0         729,284         --release, both revisions SIGNOFF PASS, release 1.0
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports

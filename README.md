@@ -13,84 +13,88 @@ LLR reorder buffer).
 
 ![Routed design](runs/leie_demod_route.png)
 
-*Final layout of an earlier run of record (commit 9518f86's flow through the
-routed ECO of commit 8950ad9; run record "Pin-row screen routed, chain ends
-and delay cells in the routed ECO"). The front end in the west band, the
-four macro strips with their channels, the keep-out in the northeast corner.
-The layouts of the run of record below were not kept, and no later layout
-has been pictured.*
+*Final layout of the run of record (commit 2d71d77): the front end in the
+west band, the four macro strips with their channels, the keep-out in the
+northeast corner.*
 
 ## Targets
 
 Figures from the run of record, `make signoff THREADS=12` in a clean
-checkout of commit f0487dd, every stage built from synthesis (its recorded
-figures are in `runs/signoff.csv`), unless a row says otherwise. Later
-commits change the RTL and the flow (see Status) and have not been through
-sign-off.
+checkout of commit 2d71d77 (run record "Clock tree on the Metal5 clock
+estimate, and the run of record of commit 2d71d77"; its recorded figures are
+in `runs/signoff.csv`). Its build folder came from a clean clone of commit
+53a467c, where `make layout THREADS=12` made every stage from synthesis; the
+checkout of commit 2d71d77 found the digests of synthesis through detailed
+routing unchanged and made the routed ECO, the final database, the GDS, the
+window-start revision and the views itself. A whole rebuild of 2d71d77 from
+an empty build folder has not been run.
 
 | Target | Specification | Measured | Run or check | State |
 |---|---|---|---|---|
 | Throughput | 2.0 symbols per clock | 2.0 | testbench `test=workload` (`bench_symbols_per_clock`), run of record and CI | met |
 | Testbench | every run passes on RTL and netlists | every bench, gate-level and RTL item passed in both revisions | sign-off bench and gatesim, run of record | met |
-| Coverage | 90% lines and branches | passed in both revisions; 100% lines and branches, 35 of 35 items on commit 491aa4f | sign-off coverage, run of record and on 491aa4f | met |
-| Mutants | 85% of 30, 70% of 20 in control | passed in the run of record; 96.7% and 100% (one survivor, number 3, see the Testbench document) on commit 491aa4f | sign-off mutants, run of record and on 491aa4f | met |
+| Coverage | 90% lines and branches | 100% lines and branches in both revisions | sign-off coverage, run of record | met |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% in both revisions (one survivor, number 3, see the Testbench document) | sign-off mutants, run of record | met |
 | Equivalence | final netlist equals synthesis and RTL | passed in both revisions; the carry-save ACS, the retimed ACS and the alpha normalization proved equal to the forms they replaced | sign-off equiv and rtl, run of record; `make acs-equivalence` | met |
 | Phase loop | 11 cycles at most | 10 cycles | `make loop-cycles`, run of record | met |
-| Logic cells | about 31,000 | 36,112 at synthesis (30,562 at freeze; sign-off counts 40,824 cells with buffers and ties); 36,288 on commit 491aa4f | synthesis `cell_count.rpt` | recorded |
-| Outline | 1.5:1, long side east-west, die at most 2,448,200 um2 | 1,916.16 x 1,277.64 um (2,448,160 um2), 1.500:1 | sign-off, `make check-floorplan` | met |
-| Core clock setup, slow corner | slack 0 or more | -0.309 ns (-0.337 ns in the revision); the flow's own final extraction read -0.479 ns | sign-off slack, run of record | open |
-| Hold, every corner | slack 0 or more | +0.062 ns | sign-off slack, run of record | met |
-| Port-register window | 3% of the period (0.214 ns) | sign-off's clocks check passes; the project's script: worst -0.085 ns (fast corner) | sign-off clocks and `scripts/clock_groups.tcl`, run of record | met |
-| Clock trunks | current within the LEF's density | 75 trunks, none over | `scripts/trunk_current.tcl`, run of record | met |
-| Slew, capacitance, ports | Liberty and SDC limits, a buffer at every port | the electrical item failed in both revisions; its detail was not read before the layouts were lost | sign-off electrical, run of record | open |
-| IR drop, DRC, LVS, antennas, routing, clocks, crossings | clean, 3% drop per rail | every item passed | sign-off, run of record | met |
+| Logic cells | about 31,000 | 36,288 at synthesis (30,562 at freeze); sign-off counts 41,000 cells with buffers and ties | synthesis `cell_count.rpt`, sign-off size | recorded |
+| Outline | 1.5:1, long side east-west, die at most 2,448,200 um2 | 1,916.16 x 1,277.64 um (2,448,163 um2), 1.500:1 | sign-off, `make check-floorplan` | met |
+| Core clock setup, slow corner | slack 0 or more | +0.181 ns (+0.163 ns in the revision) | sign-off slack, run of record | met |
+| Hold, every corner | slack 0 or more | +0.063 ns (+0.062 ns in the revision), fast corner | sign-off slack, run of record | met |
+| Port-register window | 3% of the period (0.214 ns) | sign-off's clocks check passes; the project's script: worst -0.164 ns (slow corner) | sign-off clocks and `scripts/clock_groups.tcl`, run of record | met |
+| Clock trunks | current within the LEF's density | 42 trunks, none over | `scripts/trunk_current.tcl`, run of record | met |
+| Slew, capacitance, ports | Liberty and SDC limits, a buffer at every port | every item passed in both revisions | sign-off electrical, run of record | met |
+| IR drop, DRC, LVS, antennas, routing, clocks, crossings | clean, 3% drop per rail | every item passed; IR drop 0.069% (0.83 mV) | sign-off, run of record | met |
 | Keep-out, pin edges, scan chains | as specified | floorplan check and scan shift through all eight chains passed on both final layouts | `scripts/check_floorplan.py`, `scripts/scan_shift.py`, run of record | met |
-| ECO revision | sign-off at the same targets, equivalence to its RTL, at most 150 cells added and 300 moved or resized | 128 added, 3 resized, 15 removed; frozen items and equivalence pass; SIGNOFF FAIL on the base's setup and electrical items | `make signoff`, run of record | open |
-| Power (workload) | recorded | 122.23 mW (122.41 mW in the revision) | sign-off power, run of record | recorded |
-| Cell area | recorded | 733,792 um2 (735,902 um2 in the revision) | sign-off, run of record | recorded |
-| Release 1.0 | both revisions signed off | not run | | open |
+| ECO revision | sign-off at the same targets, equivalence to its RTL, at most 150 cells added and 300 moved or resized | SIGNOFF PASS; 135 added, 0 moved or resized, 13 removed; frozen items and equivalence pass | `make signoff`, run of record; `scripts/eco_count.py` | met |
+| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode, both revisions | made and checked for both revisions | `make views-base`, `make views-eco`, in the checkout of the run of record | met |
+| Power (workload) | recorded | 121.97 mW (122.13 mW in the revision) | sign-off power, run of record | recorded |
+| Cell area | recorded | 729,284 um2 (731,337 um2 in the revision) | sign-off, run of record | recorded |
+| Release 1.0 | both revisions pass the release bars | SIGNOFF PASS for both with `--release`, every figure as in the run of record | `signoff run --release`, commit 2d71d77 | met |
 
 ## Status
 
-The design is **not signed off**. The run of record ended
+The run of record ended
 
-    SIGNOFF FAIL leie_demod (not signed off): 27 passed; failed: electrical; open: slack
-    SIGNOFF FAIL leie_demod_eco (not signed off): 28 passed; failed: electrical; open: slack
+    SIGNOFF PASS leie_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS leie_demod_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 and every one of the project's own checks passed in it (loop cycles, reset
-X, both ACS proofs, scan shift, floorplan, port-register window, trunk
-current, and the revision's scan shift, floorplan and cell count).
+X, the three equivalence proofs, scan shift, floorplan, port-register
+window, trunk current, and the revision's scan shift, floorplan and cell
+count). The release run, `signoff run --release` on each configuration in
+the same checkout (with the run of record's `runs/signoff.csv`, as committed
+in 66b1c9e), ended
 
-Closed: hold, DRC, LVS, antennas and routing, IR drop, clock-pin slew, the
-port-register window, crossings, equivalence, the bench on RTL and
-netlists, coverage, mutants, the phase loop, the outline, the pin rows, the
-clock trunks' current, and the window-start revision's cell budget and
-frozen items.
+    SIGNOFF PASS leie_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS leie_demod_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-Open: setup (-0.309 ns), the electrical item, the window-start revision
-(open on the same two items) and release 1.0. They stand in
-`signoff/pending` with their figures.
+so release 1.0 is the design and flow of commit 2d71d77; the later commits
+add only records and documents.
 
-After the run of record, RTL freeze was broken twice more on the sign-off
-report's evidence, each change proved equal to the form it replaced: the
-forward ACS takes the retimed form of the backward one, and the LLR unit
-forms each relative alpha by selecting the winner's clamped difference
-(commit 491aa4f). At placement the worst slack went from -1.608 ns to
--0.220 ns. A first pass through the flow (commit c3ed752) lost that at
-global route (-2.652 ns), because the `alpha_word` register still hung on a
-leaf 0.80 ns late, which made the hold repair put delay cells on its paths;
-commit 33b170a takes that leaf away. Its second pass read -1.314 ns at
-global route: the tree stage balances and repairs on the platform's clock
-wire values, which put the acquisition ACS 0.63 ns after its gamma
-registers where global routing puts it level, so hold delay cells went onto
-paths that need none and the tree's skews land on setup. Estimating the
-clock nets on Metal5 in the tree's repair (now in the flow) took global
-route to -1.193 ns (TNS -168 to -100 ns); the worst path is then a
-forward gamma register clocked 1.05 ns after the forward metric register,
-a skew of the tree itself, whose balancing still uses the platform's
-values. None of these commits has been through detailed routing or
-sign-off (run record "Retimed forward ACS and alpha normalization by
-selected differences").
+Closed: every sign-off item of both revisions, release 1.0, and the
+project's own checks. `signoff/pending` is empty.
+
+Open: nothing of the sign-off. A whole rebuild of commit 2d71d77 from an empty build
+folder has not been run (see Targets). Listed weaknesses: mutant survivor 3
+changes a half sum that no branch metric reads (Testbench document); the
+flow's own final report lists a repair buffer with nine loads, three antenna
+diodes among them, which sign-off counts as capacitance and not as fanout;
+two flop clock pins in the LLR unit reach 0.174 ns
+of slew at the slow corner (sign-off's limit of 150 ps is at the typical
+corner, where they pass); the acquisition ACS's early useful-skew leaf
+cannot reach its target behind its clock gate.
+
+What closed setup: the tree stage now estimates clock nets on Metal5's
+layer values, where the clock is routed, for the tree builder, its leaf
+edits and its repair (commit 53a467c). Before, the tree was balanced on the
+platform's clock wire values and kept about 1.1 ns of skew inside the
+forward trellis once routed; global route went from -1.193 ns to -0.450 ns
+and sign-off from -0.562 ns to +0.181 ns on the same RTL. The routed ECO
+then gave its early port leaves weaker buffers so that the port-register
+window holds (commit 06e6544), and the window-start ECO script learnt to
+map register arrays whose words synthesis widened and to keep copies off
+base nets that a later substitution changes (commits 2bedacc and d95eebc).
 
 ## Tools
 
@@ -116,8 +120,8 @@ checks of both revisions (`signoff run signoff/leie_demod.toml --only
 lock,design,bench,coverage,mutants`, and design, bench, coverage and mutants
 of `signoff/leie_demod_eco.toml` on the patched sources), the flow through
 placement with the early sign-off run and the floorplan check, and the scan
-shift simulation. A clean clone of commit f0487dd passed with an empty
-`HOME` in about 15 minutes on a 15-core machine.
+shift simulation. A clean clone of commit 66b1c9e (the code of commit 2d71d77)
+passed with an empty `HOME` in about 15 minutes on a 15-core machine.
 
 ## Building
 
@@ -135,8 +139,9 @@ shift simulation. A clean clone of commit f0487dd passed with an empty
 
 `make signoff` runs both revisions, base first (`signoff-base`, then
 `signoff-eco`). The stage stamps include the thread count: the run of record
-was made with `THREADS=12`, in a clean checkout of commit f0487dd, and took under six
-hours on 15 cores.
+was made with `THREADS=12`. From synthesis to GDS the flow takes about 1 h
+40 min on 15 cores, the window-start revision about 25 minutes, and the two
+sign-off runs with the own checks about 35 minutes.
 
 `build/` holds every result and is not kept in the repository. The flow is
 described in the Implementation Flow document, and each run that decided
