@@ -23,11 +23,13 @@ Figures from the run of record, `make signoff THREADS=12` in a clean
 checkout of commit 2d71d77 (run record "Clock tree on the Metal5 clock
 estimate, and the run of record of commit 2d71d77"; its recorded figures are
 in `runs/signoff.csv`). Its build folder came from a clean clone of commit
-53a467c, where `make layout THREADS=12` made every stage from synthesis; the
-checkout of commit 2d71d77 found the digests of synthesis through detailed
-routing unchanged and made the routed ECO, the final database, the GDS, the
-window-start revision and the views itself. A whole rebuild of 2d71d77 from
-an empty build folder has not been run.
+53a467c, where `make layout THREADS=12` made every stage from synthesis. In
+the clean clone, made at commit 06e6544, the digests of synthesis through
+detailed routing matched, and `make layout` and `make eco-window` made the
+routed ECO, the final database, the GDS and the window-start revision; the
+clone was then pulled to 2d71d77, which changes only `signoff/pending` and
+documents, before the views and `make signoff`. A whole rebuild of 2d71d77
+from an empty build folder has not been run.
 
 | Target | Specification | Measured | Run or check | State |
 |---|---|---|---|---|
