@@ -62,7 +62,7 @@ $(BUILD)/pdn/inputs.sha: $(FLOORPLAN) FORCE
 
 $(BUILD)/place/inputs.sha: $(PDN) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(PDN) flow/config.tcl flow/common.tcl flow/rc_corners.tcl flow/wire_rc.tcl flow/global_place.tcl flow/clusters.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc "=$(THREADS)"
+	@$(STAMP) $@ $(PDN) flow/config.tcl flow/common.tcl flow/rc_corners.tcl flow/wire_rc.tcl flow/global_place.tcl flow/clusters.tcl flow/spares.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc "=$(THREADS)"
 
 $(BUILD)/cts/inputs.sha: $(PLACE) FORCE
 	@mkdir -p $(@D)

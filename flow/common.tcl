@@ -123,3 +123,27 @@ proc share_ties {max_loads span} {
     }
     puts "share_ties: [llength $groups] tie cells kept, $removed removed"
 }
+
+# The clock port behind a clock pin, through clock gates and buffers
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}

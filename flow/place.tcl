@@ -15,6 +15,11 @@ if {$ACS_CLUSTER_DENSITY > 0} {
     }
 }
 
+# Spare cells, fixed beside the places of the window-start revision and over
+# the channels, before legalization and the clock tree
+source flow/spares.tcl
+insert_spares $out/spares.rpt
+
 # Pin-row fences
 pull_into_fences
 pin_row_buffers {*}$PIN_ROW_BUFFERS

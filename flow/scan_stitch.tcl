@@ -9,37 +9,6 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
-# The clock port behind a flop, through clock gates and buffers
-proc clock_port {iterm} {
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set iterm [$inst findITerm CLK]
-        if {$iterm eq "NULL"} {
-            set iterm [$inst findITerm A]
-        }
-        if {$iterm eq "NULL"} {
-            return ""
-        }
-    }
-    return ""
-}
-
 # Flops by clock domain
 # Placement may already have resized a flop, so every drive strength counts
 set domain_flops [dict create clk {} apb_clk {}]
