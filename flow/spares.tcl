@@ -39,9 +39,13 @@ set SPARE_KITS {
         sg13g2_dlygate4sd3_1 4 sg13g2_buf_2 1 sg13g2_antennanp 1
     }
     acs {
-        sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 4 sg13g2_inv_1 3 sg13g2_nor2_1 2
-        sg13g2_a21oi_1 2 sg13g2_a22oi_1 1 sg13g2_o21ai_1 2 sg13g2_mux2_1 1
-        sg13g2_dlygate4sd3_1 1 sg13g2_buf_4 1 sg13g2_antennanp 1
+        sg13g2_nand2_1 2 sg13g2_inv_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1
+        sg13g2_o21ai_1 1 sg13g2_mux2_1 1
+    }
+    ring {
+        sg13g2_sdfrbpq_1 6 sg13g2_nand2_1 4 sg13g2_inv_1 4 sg13g2_nor2_1 2
+        sg13g2_a21oi_1 2 sg13g2_a22oi_1 2 sg13g2_o21ai_1 2 sg13g2_mux2_1 1
+        sg13g2_dlygate4sd3_1 2 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_antennanp 1
     }
     general {
         sg13g2_sdfrbpq_1 1 sg13g2_nand2_1 2 sg13g2_inv_1 2 sg13g2_nor2_1 1
@@ -58,21 +62,20 @@ set SPARE_POOLS {
     {rotator small clk {u_phase_rotator.r1_valid_reg u_phase_rotator.rot_valid_reg}}
     {sample_buffer front clk {u_sample_buffer.write_group* u_sample_buffer.fill*}}
     {filter front clk {u_matched_filter.f*_valid_reg u_matched_filter.step_valid_reg}}
-    {ring_write front clk {u_trellis_engine.u_metric_ring.forward_write_address*}}
+    {ring_write ring clk {u_trellis_engine.u_metric_ring.forward_write_address*}}
     {config_core small clk {u_config_cdc.cfg_valid_reg u_config_cdc.cfg_load_reg u_config_cdc.config_take_reg}}
     {control apb u_apb_regs.reg_phase_loop* {u_apb_regs.reg_phase_loop*}}
     {held_bus apb u_config_cdc.held_config* {u_config_cdc.held_config*}}
 }
 
-# The forward ACS's one-cycle metric update: its metric register is split
-# west to east into SPARE_ACS_POOLS groups, each with an acs pool at its
-# middle. SPARE_ACS_REACH (um) is the distance from a metric flop to its
-# pool that the plan derives from the loop's slack; the floorplan check
-# holds every metric flop to it.
+# The forward ACS's one-cycle metric update
+# Every SPARE_ACS_GROUP flops of the forward ACS's metric register, cut by
+# place, get an acs pool at their middle. SPARE_ACS_REACH (um) is the largest
+# distance from a metric flop to its pool that the loop's slack allows; the
+# floorplan check holds every metric flop to it.
 set SPARE_ACS_REGISTER u_trellis_engine.u_acs_fwd.metric_state*
-set SPARE_ACS_CLOCK clk
-set SPARE_ACS_POOLS 8
-set SPARE_ACS_REACH 120
+set SPARE_ACS_GROUP 3
+set SPARE_ACS_REACH 40
 
 # General clusters over the west band and the channels: core fractions x y
 set SPARE_GENERAL {
@@ -83,12 +86,23 @@ set SPARE_GENERAL {
 }
 set SPARE_GENERAL_CLOCK clk
 
-# Loads on one spare tie cell, below the kit's fanout limit of 8, so that a
-# metal fix can tie a dead cell's inputs to it
-set SPARE_TIE_LOADS 7
+# Loads on one spare tie cell, the kit's fanout limit. A metal fix ties a
+# dead cell's inputs where a used spare has left room.
+set SPARE_TIE_LOADS 8
 # Rows in a pool's block, and a free site between neighbours
 set SPARE_POOL_ROWS 3
 set SPARE_GAP_SITES 1
+
+# Masters the kits hold, ties included
+proc spare_master_set {} {
+    set masters [dict create [lindex $::TIE_LOW 0] 1 [lindex $::TIE_HIGH 0] 1]
+    dict for {kit entries} $::SPARE_KITS {
+        foreach {master count} $entries {
+            dict set masters $master 1
+        }
+    }
+    return $masters
+}
 
 # Registers by pattern, with a check that the pattern matches
 proc spare_registers {pattern} {
@@ -102,6 +116,20 @@ proc spare_registers {pattern} {
         error "spare cells: no register matches $pattern"
     }
     return $found
+}
+
+# Registers cut across the longer side of their spread, at the median,
+# until each part holds at most size
+proc spare_groups {insts size} {
+    if {[llength $insts] <= $size} {
+        return [list $insts]
+    }
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}}} $axis] $insts]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [spare_groups [lrange $sorted 0 $half-1] $size] [spare_groups [lrange $sorted $half end] $size]]
 }
 
 proc spare_middle {insts} {
@@ -389,12 +417,10 @@ proc insert_spares {report_path} {
         }
         lappend all {*}[spare_pool $name $kit $clock [spare_middle $registers] obstacles $rows $report]
     }
-    set metric [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
-        [spare_registers $::SPARE_ACS_REGISTER]]
-    set per [expr {int(ceil([llength $metric] / double($::SPARE_ACS_POOLS)))}]
-    for {set k 0} {$k < $::SPARE_ACS_POOLS} {incr k} {
-        set group [lrange $metric [expr {$k * $per}] [expr {($k + 1) * $per - 1}]]
-        lappend all {*}[spare_pool acs_fwd_$k acs $::SPARE_ACS_CLOCK [spare_middle $group] obstacles $rows $report]
+    set k 0
+    foreach group [spare_groups [spare_registers $::SPARE_ACS_REGISTER] $::SPARE_ACS_GROUP] {
+        lappend all {*}[spare_pool acs_fwd_$k acs clk [spare_middle $group] obstacles $rows $report]
+        incr k
     }
     foreach cluster $::SPARE_GENERAL {
         lassign $cluster name fx fy

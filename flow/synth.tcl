@@ -50,6 +50,16 @@ set abc_dont_use {}
 foreach cell $DONT_USE {
     lappend abc_dont_use -dont_use $cell
 }
+
+# A metal-only revision maps onto the spare cells' masters alone
+if {[info exists ::env(SYNTH_CELLS)]} {
+    set liberty [read [open $CELL_LIB_SLOW]]
+    foreach {match cell} [regexp -all -inline {\n\s*cell\s*\(\s*"?(\w+)"?\s*\)} $liberty] {
+        if {$cell ni $::env(SYNTH_CELLS)} {
+            lappend abc_dont_use -dont_use $cell
+        }
+    }
+}
 abc -script flow/abc_delay.script -liberty $CELL_LIB_SLOW {*}$abc_dont_use -constr $out/abc.constr
 opt_clean -purge
 
