@@ -244,7 +244,7 @@ signoff-eco: eco-window
 	$(call own_check,eco_count,openroad -python -exit -no_splash scripts/eco_count.py $(FINAL) $(ECO_FINAL) --report $(ECO_BUILD)/eco_count.rpt)
 	$(call own_check,signoff_eco,signoff run $(ECO_SIGNOFF_CONFIG) --record)
 
-# The revision's database ECO on the routed base (flow/eco_window.tcl)
+# The revision's metal-only ECO on the routed base (flow/eco_metal.tcl)
 include flow/eco_window.mk
 
 # Hand-off views of each revision (GDS, LEF, Liberty and SPEF per corner,

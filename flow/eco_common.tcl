@@ -1,5 +1,5 @@
 # Procedures shared by the ECOs on a routed database (flow/eco.tcl and
-# flow/eco_window.tcl). Each ECO records the placement and connections
+# flow/eco_metal.tcl). Each ECO records the placement and connections
 # before its edits, moves only new and resized cells, and routes again only
 # the nets that changed, next to the kept wiring.
 

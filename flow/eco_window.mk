@@ -1,4 +1,4 @@
-# Window-start revision as a scripted ECO on the routed base layout
+# Window-start revision as a metal-only ECO on the routed base layout's spare cells
 
 ECO_BASE_DB ?= build/leie_demod/final/leie_demod.odb
 ECO_OUT ?= build/window_start
@@ -42,15 +42,19 @@ $(ECO_DIR)/src.sha: FORCE
 $(ECO_DIR)/src/design.json: $(ECO_DIR)/src.sha
 	cd $(ECO_SOURCE) && python3 scripts/eco_source.py $(ECO_DIR)/src $(abspath $(ECO_PATCHES))
 
-# Synthesis with the source tree's own recipe, on the patched RTL files
+# Synthesis with the source tree's own recipe, on the patched RTL files and
+# onto the spare cells' masters only
+ECO_SYNTH_CELLS := $(shell cd $(ECO_SOURCE) && echo 'source flow/config.tcl; source flow/spares.tcl; puts [dict keys [spare_master_set]]' | tclsh)
+
 $(ECO_DIR)/synth/inputs.sha: $(ECO_DIR)/src/design.json FORCE
 	@mkdir -p $(@D)
+	@test -n "$(ECO_SYNTH_CELLS)" || { echo "no spare masters from flow/spares.tcl"; exit 1; }
 	@cd $(ECO_SOURCE) && $(ECO_STAMP) $@ $$(python3 flow/design_json.py $< files) \
-	    flow/config.tcl flow/synth.tcl flow/abc_delay.script "=$$(python3 flow/design_json.py $< inc)"
+	    flow/config.tcl flow/synth.tcl flow/abc_delay.script flow/spares.tcl "=$$(python3 flow/design_json.py $< inc)"
 
 $(ECO_DIR)/synth/$(ECO_TOP).v: $(ECO_DIR)/synth/inputs.sha
 	@mkdir -p $(@D)
-	cd $(ECO_SOURCE) && DESIGN_TOP=$(ECO_TOP) STAGE_DIR=$(@D) \
+	cd $(ECO_SOURCE) && DESIGN_TOP=$(ECO_TOP) STAGE_DIR=$(@D) SYNTH_CELLS="$(ECO_SYNTH_CELLS)" \
 	    RTL_FILES="$$(python3 flow/design_json.py $(ECO_DIR)/src/design.json files)" \
 	    RTL_INC="$$(python3 flow/design_json.py $(ECO_DIR)/src/design.json inc)" \
 	    yosys -q -l $(@D)/synth.log -c flow/synth.tcl
@@ -92,12 +96,12 @@ $(ECO_DIR)/eco/before.spef: $(ECO_DIR)/eco/spef.sha
 $(ECO_DIR)/eco/inputs.sha: $(ECO_DIR)/eco/before.spef $(ECO_DIR)/netlist/connections.tcl FORCE
 	@mkdir -p $(@D)
 	@$(ECO_STAMP) $@ $(ECO_BASE_DB) $(ECO_OUT)/eco/before.spef $(ECO_OUT)/netlist/connections.tcl $(ECO_CONFIG) \
-	    flow/eco_window.tcl flow/eco_window_patch.tcl flow/eco_common.tcl flow/rc_corners.tcl constraints/func.sdc "=$(THREADS)"
+	    flow/spares.tcl flow/eco_metal.tcl flow/eco_window_patch.tcl flow/eco_common.tcl flow/rc_corners.tcl constraints/func.sdc "=$(THREADS)"
 
 $(ECO_DIR)/eco/$(ECO_TOP).odb: $(ECO_DIR)/eco/inputs.sha
 	DESIGN_TOP=$(ECO_TOP) STAGE_DIR=$(@D) INPUT=$(ECO_BASE_DB) SDC=constraints/func.sdc SPEF=$(@D)/before.spef \
 	    NETLIST=$(ECO_DIR)/netlist/connections.tcl \
-	    $(ECO_SESSION) -log $(@D)/eco.log flow/eco_window.tcl || (rm -f $@; false)
+	    $(ECO_SESSION) -log $(@D)/eco.log flow/eco_metal.tcl || (rm -f $@; false)
 
 $(ECO_DIR)/final/inputs.sha: $(ECO_DIR)/eco/$(ECO_TOP).odb FORCE
 	@mkdir -p $(@D)

@@ -183,13 +183,17 @@ proc output_pins {master} {
 }
 set ::output_cache [dict create]
 
+# Free spare cells stay out of the database's netlist: they hold no
+# function, and a spare flop would count as a register that the new netlist
+# lacks
+set ::spare_free [dict create]
 proc load_db_netlist {} {
     array unset ::db_driver
     array unset ::db_cell
     array unset ::db_value
     foreach inst [[ord::get_db_block] getInsts] {
         set master [[$inst getMaster] getName]
-        if {[[$inst getMaster] isFiller]} continue
+        if {[[$inst getMaster] isFiller] || [dict exists $::spare_free [$inst getName]]} continue
         set pins {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -725,14 +729,14 @@ set COMPLEMENT_CLASSES {
     sg13g2_or4 sg13g2_nor4 sg13g2_xor2 sg13g2_xnor2 sg13g2_buf sg13g2_inv
 }
 
+# A complement counts only where the spares hold its master
 proc complement_master {master} {
     set class [cell_class $master]
     foreach {one other} $::COMPLEMENT_CLASSES {
-        if {$class eq $one} {
-            return ${other}_1
-        }
-        if {$class eq $other} {
-            return ${one}_1
+        foreach {from to} [list $one $other $other $one] {
+            if {$class eq $from && [dict exists $::spare_masters ${to}_1]} {
+                return ${to}_1
+            }
         }
     }
     return ""
@@ -873,7 +877,7 @@ proc inside_heads {net keys} {
 }
 
 # Cone copy
-set ::eco_prefix eco_window
+set ::eco_prefix eco_metal
 set ::eco_count 0
 set ::eco_added {}
 set ::eco_removed {}
@@ -969,30 +973,26 @@ proc nearest_net {names place limit} {
     return [lindex $any 1]
 }
 
-# A constant from a tie cell of the database with room, or a new one
+# A constant from the nearest tie cell with room, the spare pools' ties
+# among them. A metal-only change can add no tie cell.
 proc tie_net {value place} {
     set tie [expr {$value == 0 ? $::TIE_LOW : $::TIE_HIGH}]
     lassign $tie master pin
-    set block [ord::get_db_block]
-    set span [expr {$::TIE_SPAN * [$block getDbUnitsPerMicron]}]
     set best ""
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
         set net [[$inst findITerm $pin] getNet]
         if {$net eq "NULL" || [load_count $net] >= $::TIE_MAX_LOADS} continue
         lassign [location $inst] x y
         set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
-        if {$distance <= $span && ($best eq "" || $distance < [lindex $best 0])} {
+        if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $net]
         }
     }
-    if {$best ne ""} {
-        return [lindex $best 1]
+    if {$best eq ""} {
+        error "no $master with room for another load"
     }
-    set inst [create_inst $master [new_name tie] $place]
-    set net [create_net [new_name net]]
-    [$inst findITerm $pin] connect $net
-    return $net
+    return [lindex $best 1]
 }
 
 # Database net for a net of the new netlist: an equal database net, its
@@ -1090,6 +1090,7 @@ proc place_of {pin} {
 }
 
 # Logic left without a load goes, back to registers, ports and macros
+set ::eco_dead {}
 proc sweep {} {
     set block [ord::get_db_block]
     set removed 0
@@ -1108,9 +1109,22 @@ proc sweep {} {
                     lappend names [[$iterm getNet] getName]
                 }
             }
-            lappend ::eco_removed [$inst getName]
-            set ::eco_added [lsearch -all -inline -not -exact $::eco_added $inst]
-            odb::dbInst_destroy $inst
+            if {[lsearch -exact $::eco_added $inst] >= 0} {
+                set ::eco_added [lsearch -all -inline -not -exact $::eco_added $inst]
+                odb::dbInst_destroy $inst
+            } else {
+                # A base cell that the change leaves dead stays in place,
+                # its inputs tied low and its output open
+                set place [location $inst]
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+                    $iterm disconnect
+                    if {[$iterm isInputSignal]} {
+                        $iterm connect [tie_net 0 $place]
+                    }
+                }
+                lappend ::eco_dead [$inst getName]
+            }
             incr removed
         }
         if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {

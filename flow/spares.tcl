@@ -24,8 +24,8 @@
 # Kits: master and count
 set SPARE_KITS {
     front {
-        sg13g2_sdfrbpq_1 4 sg13g2_nand2_1 4 sg13g2_inv_1 4 sg13g2_nor2_1 2
-        sg13g2_a21oi_1 2 sg13g2_a22oi_1 2 sg13g2_o21ai_1 2 sg13g2_mux2_1 1
+        sg13g2_sdfrbpq_1 4 sg13g2_nand2_1 6 sg13g2_inv_1 6 sg13g2_nor2_1 3
+        sg13g2_a21oi_1 3 sg13g2_a22oi_1 4 sg13g2_o21ai_1 3 sg13g2_mux2_1 2
         sg13g2_dlygate4sd3_1 1 sg13g2_buf_2 1 sg13g2_buf_4 1 sg13g2_antennanp 1
     }
     small {

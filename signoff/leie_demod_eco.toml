@@ -8,18 +8,14 @@ synth = "build/window_start/synth/leie_demod.v"
 odb = "build/window_start/final/leie_demod.odb"
 gds = "build/window_start/final/leie_demod.gds"
 
-# What the hand-off sheet freezes: macros (their placement is in the start
-# database's outline and pins), pins, the power grid's TopMetal1 straps and
-# the clock tree. New flops join existing leaves, which clock_tree counts.
-# The base builds the reserved leaf clkbuf_eco_acs_west and its delay buffer
-# without sinks, so the tree of the start database leaves them out, and they
-# count as added once the revision's flops hang on them.
+# Metal only: the base's cells, places and fill, its ports, pins, outline
+# and clock tree, and the TopMetal1 straps stay as they are. The revision's
+# flops are spare flops that were clock sinks from the start, so the tree
+# needs no exception.
 [frozen]
 start = "build/leie_demod/final/leie_demod.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1"]
-except = ["*in_mark_reg", "*r1_mark_reg", "*r2_mark_reg", "*group_mark*", "*f1_mark_reg", "*f2_mark_reg", "*f3_mark_reg", "*f4_mark_reg", "*window_flag*", "*cfg_window_start_reg", "*reg_window_start_reg", "*held_config[93]*", "clkbuf_eco_acs_west", "clkbuf_delay_eco_acs_west_*"]
-reason = "the revision's 18 new flops join existing clock leaves, so the tree's sinks change while its cells and places do not; the reserved leaf clkbuf_eco_acs_west and its delay buffers (one on the layout of commit 1190d67, three on the present flow's) stand in the base at the same places with no sink, so the start database's tree does not hold them"
 
 # The sheet's disturbance limits; moved and resized together are held to 300
 # by scripts/eco_count.py
