@@ -670,78 +670,49 @@ ECO").
 Window-start ECO
 ----------------
 
-``make eco-window`` applies the window-start revision to the routed base
-(``flow/eco_window.mk``, ``flow/eco_window.tcl`` and its procedures in
-``flow/eco_window_patch.tcl``). It patches a copy of the sources
-(``scripts/eco_source.py``), synthesizes them with the flow's own recipe,
-replaces the flops by scan flops as the floorplan stage does, and extracts
-the base in a session of its own. No tool computes a functional patch, and
-a gate-by-gate comparison of the two netlists fails because ABC restructures
-the logic (1,686 registers differed in structure). So both netlists are
-simulated with 5,120 shared random patterns, and nets with equal values are
-matched. With the new registers held at 0 the new netlist must behave like
-the base, which finds the existing nets where the change enters. Each of
-those gets a copy of its new gate, and the rest of the change is copied back
-to nets that already exist. Gates left without a load are swept, and after
-repair the whole database is simulated again: any endpoint that differs
-from the new netlist stops the stage.
+``make eco-window`` makes the window-start revision as a metal-only change
+on the routed base's spare cells (``flow/eco_window.mk``,
+``flow/eco_metal.tcl`` and its procedures in ``flow/eco_window_patch.tcl``).
+It patches a copy of the sources (``scripts/eco_source.py``), synthesizes
+them with the flow's own recipe onto the spares' masters only
+(``SYNTH_CELLS``, the masters of ``flow/spares.tcl``), replaces the flops by
+scan flops as the floorplan stage does, and extracts the base in a session
+of its own. No tool computes a functional patch, and a gate-by-gate
+comparison of the two netlists fails because ABC restructures the logic. So
+both netlists are simulated with 5,120 shared random patterns, and nets with
+equal values are matched. With the new registers held at 0 the new netlist
+must behave like the base, which finds the existing nets where the change
+enters. Each of those gets a copy of its new gate, and the rest of the
+change is copied back to nets that already exist. The free spares stay out
+of the database's netlist while it is compared. After the patch the whole
+database is simulated again, and any endpoint that differs from the new
+netlist stops the stage.
 
-Yosys may map a register array with its words widened: with the retimed
-forward ACS the patched synthesis gave the LLR unit's 16 transition sums of
-12 bits as 4 words of 48 bits, the same 192 flops under other names, and the
-comparison stopped on 49 registers missing from the new netlist. Where both
-netlists hold an array with the same number of flops in full words of
-different width, the new netlist's flops take the database's names by their
-place in the array (word times width plus bit); the simulation checks the
-mapping, since a wrong order would change every reader of the array. A
-substitution changes the function of the base nets beyond it, so all of
-those leave the index of simulated values before any copy is wired: a copy
-had read a base net by its old value that the next substitution then fed
-from a gate behind that copy, which closed a combinational loop.
+Each new flop takes the free spare flop of its clock nearest its logic (the
+registers, macros and ports within six gates of its data input and output).
+A spare flop already sits on a leaf and a scan chain, so neither changes.
+The spare goes by the register's name while the patch is checked and then
+takes its own name back, and its output net keeps the new netlist's name.
+Each new gate then takes the nearest free spare of its master, the nearest
+pairs first. A base cell that the change leaves without a load stays in
+place with its inputs tied low, and a constant comes from the nearest tie
+cell with room. With every cell held, repair may only buffer the changed
+nets with the spares' buffer and delay masters, and its cells go onto the
+nearest spares too. The stage stops if a cell was added, moved, resized or
+removed, or if a used spare has an open input.
 
-Each new flop joins the leaf of its own clock branch with room that lies
-nearest its logic (the registers, macros and ports within six gates of its
-data input and output), within 600 um, never above 8 sinks. The reserved
-ECO leaves (``clkbuf_eco_*``) are candidates like any other, and no clock
-buffer is made or moved. Each new flop joins the scan link of its clock
-that adds the least wire, counting the base net that a cut would route
-again. Where the change enters the base, a load is rewired at the highest
-buffer whose loads all take the change, so the base's buffering and hold
-cells stay. Repair on
-the corner-scaled parasitics, routing of the changed nets next to the kept
-wiring (the patch is small enough for that, unlike the base's routed ECO),
-antenna repair and fill follow the routed ECO stage, and
+Only the changed nets lose their wires and are routed again. A net that
+breaks an antenna ratio afterwards takes the nearest free spare diode and
+is routed again, because the router's own antenna repair would add diodes.
 ``final.tcl`` and the GDS recipe are the base's. Each step of
 ``flow/eco_window.mk`` reruns when the digest of its inputs changes, as the
-base's stages do, so a clean checkout reuses a build folder that it finds.
-``scripts/eco_count.py`` counts the cells added and the existing cells moved
-or resized against the base, and fails above 150 and 300.
+base's stages do. ``scripts/eco_count.py --metal-only`` reports the spares
+used by master and pool and fails on any added, moved, resized or removed
+cell.
 
-On a routed scratch layout of commit 0d308f6 the first version of the
-stage added 196 cells: 19 new flops and 82 gates of the patch, 48 repair
-buffers, 12 hold delay cells and 35 antenna diodes. A new flop has no place
-in the database until it is legalized, and the leaf placement read it at the
-die's origin, so the flops that followed it onto an empty reserved leaf were
-placed in the die's corner, and their long wires took the buffers and most
-diodes. The reserved leaves also sent the matched filter's mark flops to the
-forward ACS. With the leaf choice above, the same layout took 128 cells (101
-of the patch, 6 buffers, 5 hold cells, 16 diodes) and 1 resized. Layer
-jumpers cannot replace the diodes on a routed database
-(``repair_antennas -jumper_only`` found the violations and changed no
-wire). The database matched the new netlist at every endpoint, routing had
-no violation, and the scan shift simulation passed on all eight chains.
-
-On the base layout of commit 1190d67 the stage took 62 minutes at
-``THREADS=4``, 46 of them in detailed routing (run record Window-start ECO
-rehearsal). It added 125 cells (19 flops, 97 gates and buffers, 9 hold
-cells) and resized 3. The router began at 3,515 violations and reached
-none after twelve iterations. The 323 left after the fifth lay in one area
-of about 200 by 100 um (x 1,400 to 1,600 um, y 650 to 750 um). In doing so it rerouted kept nets beside the changed ones, and
-two of them broke the Metal4 antenna ratio, which the stage had not counted
-because it looked only at the nets it changed. It now counts every antenna
-net that the base does not have and stops if one is left. Sign-off's equiv
-and rtl checks prove the ECO netlist equal to the resynthesized and the
-patched RTL.
+Release 1.0 delivered the revision as a placement ECO on a base without
+spares. That stage placed new cells beside their logic and added 135 cells
+on the run of record of commit 2d71d77, where it stays buildable.
 
 Final database and GDS
 ----------------------

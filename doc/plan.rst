@@ -707,6 +707,118 @@ The base layout prepares for it:
 - An ``apb_clk`` leaf of at most 6 sinks is reserved in the control register.
 - The forward ACS keeps about 10% free placement area around it.
 
+Spare cells
+~~~~~~~~~~~
+
+The customer confirms only after the base masks are made whether their
+modulator resets its phase at the sync marker, so the window-start revision
+must be possible in metal alone. A metal-only change can reconnect cells but
+can add none, so the base carries spare cells from its placement on, and the
+revision is made from them (section Metal-only revision below). A later fix
+of another kind draws on what the revision leaves.
+
+We size the mix from the revision as the database ECO of release 1.0 made
+it: 18 scan flops with reset, 91 gates (nand2, inv, a21oi, a22oi, o21ai,
+nor2, mux2 and a few nand3, nand4, nor3, nor4, nand3b and nor2b), 7 delay
+cells and 7 buffers for hold and slew, and 12 antenna diodes. The spares
+hold only seven gate kinds, so the three- and four-input gates of that list
+become two or three cells each, and the revision needs about 110 gates. The
+plan provides three times that, so the revision leaves room for a second fix
+of about its own size. A metal-only change can add no tie cell, hold or
+repair buffer or antenna diode, so the mix carries those too.
+
+============================ ===== =============================================
+Spare                        Count Use
+============================ ===== =============================================
+``sg13g2_sdfrbpq_1``         36    flops, 4 of them on ``apb_clk`` gates
+two- to three-input gates    326   nand2 82, inv 66, nor2 41, a21oi 41, o21ai
+                                   41, mux2 38, a22oi 17
+``sg13g2_dlygate4sd3_1``     39    hold
+``sg13g2_buf_2/4/8``         35    slew and long wires (8, 15, 12)
+``sg13g2_antennanp``         32    antennas on new routes
+``sg13g2_tielo/tiehi``       135   tie the spares' inputs (115, 20)
+total                        603
+============================ ===== =============================================
+
+Each pool stands beside a place where the revision lands. Its place is the
+middle of a few registers, found by name on the placed design, so it follows
+the placement whatever the placer does:
+
+================= ======= ===== ===== ============================================
+Pool              Kit     Flops Gates Placed at the middle of
+================= ======= ===== ===== ============================================
+``frame_start``   small   2     9     ``u_input_stage.in_valid``
+``rotator``       small   2     9     ``r1_valid`` and ``rot_valid``
+``sample_buffer`` front   4     27    ``write_group`` and ``fill``
+``filter``        front   4     27    ``f1_valid`` to ``f3_valid``, ``step_valid``
+``ring_write``    ring    6     17    ``forward_write_address``
+``config_core``   small   2     9     ``cfg_valid``, ``cfg_load``, ``config_take``
+``control``       apb     2     10    ``reg_phase_loop`` (``CTRL`` write gate)
+``held_bus``      apb     2     10    ``held_config`` (held-bus gate)
+``acs_fwd_0-15``  acs     0     7     three metric flops of the forward ACS each
+12 clusters       general 1     8     west band and channels C1 to C3
+================= ======= ===== ===== ============================================
+
+The window flags and the F4 mark sit at the forward ring write, so the
+``ring_write`` pool has six flops. The control and held-bus pools' flops are
+clocked from the ``CTRL`` write gate and the held-bus gate, because the
+revision's ``CTRL`` bit and held-bus bit load through those gates. Every
+other spare flop is on plain ``clk``. The general clusters stand at a fifth,
+a half and four fifths of the core's height (west band, C1, C2 and C3 channel
+centres) and at 40%, 62% and 84% of its width in the channels, so no place
+of the core is more than about 250 um from a cluster.
+
+The forward ACS loop is the block's worst path, and the revision adds a gate
+at the input of every metric bit whose start value becomes the window's
+restart. The late ACS result then runs to the spare and back to the flop.
+At the slow corner a nand2 or mux2 takes about 4.3 ns/pF and an a21oi or
+o21ai about 10 ns/pF, and a signal wire carries 0.17 fF/um, so the detour
+costs about 2.5 ps for each um of distance between flop and spare. We keep
+half of the loop's 0.18 ns of slack at sign-off (release 1.0) for the
+revision's gates, which leaves 0.1 ns for the detour, or 40 um
+(``SPARE_ACS_REACH``). A pool of seven gates at the middle of every three
+metric flops, cut by place, keeps each flop within that distance, and the
+floorplan check holds every metric flop to it.
+
+The pools are inserted by ``flow/spares.tcl`` in the placement stage, after
+the ACS clusters are drawn and before legalization, repair and the tree.
+Each pool's cells fill a block of three rows, as near its place as the rows,
+the macros' halos, the pin-row fences and the blockages allow, and are fixed
+there. Gate inputs are tied low, flop data inputs low and flop resets high,
+at most eight inputs on a tie cell, and gate outputs stay open. Each spare
+flop joins the scan chain of its clock domain after its nearest chain flop,
+so the tree builder hangs it on a leaf of its region and it shifts with the
+chain. Spare gates, ties and their nets are ``dont_touch``, so repair neither
+sizes nor buffers them. The flops stay free, because a ``dont_touch`` flop
+stops the tree builder.
+
+Antennas on the revision's new routes are mended with the spare diodes. A
+net that breaks a ratio after routing takes the nearest free diode and is
+routed again.
+
+A later metal fix maps its change onto the free spares in the same way: the
+views' spare list (``leie_demod_spares.txt``) gives every spare with its
+master, pool, place and state, and the revision's stage shows how a patched
+netlist is taken onto them.
+
+Metal-only revision
+~~~~~~~~~~~~~~~~~~~
+
+The revision's stage (``flow/eco_metal.tcl``) starts from the final base
+database. It synthesizes the patched RTL onto the spares' masters only,
+compares the two netlists by simulation words, and copies the changed cones
+into the database. Each new flop takes the free spare flop of its clock
+nearest its logic, which already sits on a leaf and a chain, and each new
+gate the nearest free spare of its master, nearest pairs first. Cells that
+the change leaves dead stay in place with their inputs tied. Repair may only
+buffer the changed nets with spare masters, and its buffers and delay cells
+then go onto spares too. Only the touched nets are routed again.
+
+Its sign-off freezes what metal-only means: ports, the base layers,
+placement, pins, pin order, outline and clock tree, and the ``TopMetal1``
+straps. Equivalence proves the revision equal to the patched RTL's
+synthesis.
+
 Figures from runs
 -----------------
 

@@ -90,7 +90,9 @@ set SPARE_GENERAL_CLOCK clk
 # dead cell's inputs where a used spare has left room.
 set SPARE_TIE_LOADS 8
 # Rows in a pool's block, and a free site between neighbours
-set SPARE_POOL_ROWS 3
+# The forward ACS pools take one row: blocks of three rows among the metric
+# flops cost the forward loop 0.15 ns at placement, one row 0.03 ns.
+set SPARE_POOL_ROWS {acs 1 default 3}
 set SPARE_GAP_SITES 1
 
 # Masters the kits hold, ties included
@@ -201,7 +203,7 @@ proc spare_row_at {rows y x0 x1} {
 }
 
 # A pool's block of rows nearest a place: {x y0 rows} with the row objects
-proc spare_block {place width rows obstacles} {
+proc spare_block {place width rows obstacles block_rows} {
     lassign $place tx ty
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -210,7 +212,7 @@ proc spare_block {place width rows obstacles} {
     set ys [lsort -integer [dict keys $rows]]
     set best ""
     foreach y0 $ys {
-        set dy [expr {abs($y0 + $::SPARE_POOL_ROWS * $height / 2 - $ty)}]
+        set dy [expr {abs($y0 + $block_rows * $height / 2 - $ty)}]
         if {$best ne "" && $dy >= [lindex $best 0]} continue
         for {set step 0} {$step <= 400} {incr step} {
             set dx [expr {($step + 1) / 2 * 5 * $dbu * ($step % 2 ? 1 : -1)}]
@@ -219,19 +221,19 @@ proc spare_block {place width rows obstacles} {
             set x0 [expr {($tx - $width / 2 + $dx) / $site * $site}]
             set x1 [expr {$x0 + $width}]
             set chosen {}
-            for {set k 0} {$k < $::SPARE_POOL_ROWS} {incr k} {
+            for {set k 0} {$k < $block_rows} {incr k} {
                 set row [spare_row_at $rows [expr {$y0 + $k * $height}] $x0 $x1]
                 if {$row eq ""} break
                 lappend chosen $row
             }
-            if {[llength $chosen] < $::SPARE_POOL_ROWS} continue
-            if {[spare_overlaps $obstacles $x0 $y0 $x1 [expr {$y0 + $::SPARE_POOL_ROWS * $height}]]} continue
+            if {[llength $chosen] < $block_rows} continue
+            if {[spare_overlaps $obstacles $x0 $y0 $x1 [expr {$y0 + $block_rows * $height}]]} continue
             set best [list $cost $x0 $y0 $chosen]
             break
         }
     }
     if {$best eq ""} {
-        error "spare cells: no free block of $::SPARE_POOL_ROWS rows near ([expr {$tx / $dbu}], [expr {$ty / $dbu}])"
+        error "spare cells: no free block of $block_rows rows near ([expr {$tx / $dbu}], [expr {$ty / $dbu}])"
     }
     return [lrange $best 1 end]
 }
@@ -352,11 +354,6 @@ proc spare_pool {name kit clock_pattern place obstacles_var rows report} {
         }
     }
     set ties [concat [spare_tie $name lo $low] [spare_tie $name hi $high]]
-    foreach inst [concat $cells $ties] {
-        if {![[$inst getMaster] isSequential]} {
-            $inst setDoNotTouch 1
-        }
-    }
     set cells [concat $cells $ties]
 
     # Place: widest first, filling the block's rows in turn
@@ -364,14 +361,15 @@ proc spare_pool {name kit clock_pattern place obstacles_var rows report} {
     foreach inst $cells {
         incr widths [expr {[[$inst getMaster] getWidth] + $::SPARE_GAP_SITES * $site}]
     }
-    set width [expr {($widths / $::SPARE_POOL_ROWS / $site + 4) * $site}]
-    lassign [spare_block $place $width $rows $obstacles] x0 y0 block_rows
+    set count [expr {[dict exists $::SPARE_POOL_ROWS $kit] ? [dict get $::SPARE_POOL_ROWS $kit] : [dict get $::SPARE_POOL_ROWS default]}]
+    set width [expr {($widths / $count / $site + 4) * $site}]
+    lassign [spare_block $place $width $rows $obstacles $count] x0 y0 block_rows
     set order [lsort -command {apply {{a b} {expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}}}} $cells]
-    set fill [lrepeat $::SPARE_POOL_ROWS $x0]
+    set fill [lrepeat $count $x0]
     foreach inst $order {
         set w [[$inst getMaster] getWidth]
         set k 0
-        for {set r 1} {$r < $::SPARE_POOL_ROWS} {incr r} {
+        for {set r 1} {$r < $count} {incr r} {
             if {[lindex $fill $r] < [lindex $fill $k]} {
                 set k $r
             }
@@ -383,7 +381,7 @@ proc spare_pool {name kit clock_pattern place obstacles_var rows report} {
         lset fill $k [expr {[lindex $fill $k] + $w + $::SPARE_GAP_SITES * $site}]
     }
     set x1 [tcl::mathfunc::max {*}$fill]
-    set y1 [expr {$y0 + $::SPARE_POOL_ROWS * round($::ROW_HEIGHT * $dbu)}]
+    set y1 [expr {$y0 + $count * round($::ROW_HEIGHT * $dbu)}]
     lappend obstacles [list $x0 $y0 $x1 $y1]
     lassign $place tx ty
     puts $report [format "%-16s %-8s %5d %5d %9.1f %9.1f %9.1f %9.1f  %s" $name $kit \
@@ -437,9 +435,14 @@ proc insert_spares {report_path} {
         incr stitched
     }
 
+    # Supplies first: global_connect skips a dont_touch cell
+    global_connect
     set masters [dict create]
     foreach inst $all {
         dict incr masters [[$inst getMaster] getName]
+        if {![[$inst getMaster] isSequential]} {
+            $inst setDoNotTouch 1
+        }
     }
     puts $report ""
     puts $report "spare cells: [llength $all], of them $stitched scan flops on the chains"
