@@ -27,6 +27,16 @@ KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/
 KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# Inputs from outside the repository that every stage reads: the kit's views,
+# the platform's wire and extraction settings, the port-budget procedures that
+# the SDC and the tree stage source, and the tools' versions
+KIT_VIEWS := $(KIT_LEFS) $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib $(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+TOOL_INPUTS := $(KIT_VIEWS) $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules /opt/signoff/sdc.tcl
+ENVIRONMENT := $(BUILD)/environment.sha
 STAMP := python3 flow/stamp.py
 export THREADS
 
@@ -45,44 +55,49 @@ eco: $(ECO)
 final: $(FINAL)
 layout: $(GDS)
 
+$(ENVIRONMENT): FORCE
+	@mkdir -p $(@D)
+	@for file in $(TOOL_INPUTS); do test -f $$file || { echo "no $$file"; exit 1; }; done
+	@$(STAMP) $@ $(TOOL_INPUTS) "=$$(yosys -V)" "=$$(openroad -version 2>/dev/null | head -1)"
+
 # Stages rerun when the digest of their inputs changes, never on dates alone.
 # Synthesis takes the RTL files that design.json lists, not the file itself,
 # so a change of the bench list does not rebuild the layout.
-$(BUILD)/synth/inputs.sha: FORCE
+$(BUILD)/synth/inputs.sha: $(ENVIRONMENT) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(RTL_FILES) flow/config.tcl flow/synth.tcl flow/abc_delay.script "=$(TOP)" "=$(RTL_INC)"
+	@$(STAMP) $@ $(ENVIRONMENT) $(RTL_FILES) flow/config.tcl flow/synth.tcl flow/abc_delay.script "=$(TOP)" "=$(RTL_INC)"
 
-$(BUILD)/floorplan/inputs.sha: $(SYNTH) FORCE
+$(BUILD)/floorplan/inputs.sha: $(ENVIRONMENT) $(SYNTH) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(SYNTH) flow/config.tcl flow/common.tcl flow/floorplan.tcl "=$(TOP)"
+	@$(STAMP) $@ $(ENVIRONMENT) $(SYNTH) flow/config.tcl flow/common.tcl flow/floorplan.tcl "=$(TOP)"
 
-$(BUILD)/pdn/inputs.sha: $(FLOORPLAN) FORCE
+$(BUILD)/pdn/inputs.sha: $(ENVIRONMENT) $(FLOORPLAN) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(FLOORPLAN) flow/config.tcl flow/common.tcl flow/pdn.tcl
+	@$(STAMP) $@ $(ENVIRONMENT) $(FLOORPLAN) flow/config.tcl flow/common.tcl flow/pdn.tcl
 
-$(BUILD)/place/inputs.sha: $(PDN) FORCE
+$(BUILD)/place/inputs.sha: $(ENVIRONMENT) $(PDN) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(PDN) flow/config.tcl flow/common.tcl flow/rc_corners.tcl flow/wire_rc.tcl flow/global_place.tcl flow/clusters.tcl flow/spares.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc "=$(THREADS)"
+	@$(STAMP) $@ $(ENVIRONMENT) $(PDN) flow/config.tcl flow/common.tcl flow/rc_corners.tcl flow/wire_rc.tcl flow/global_place.tcl flow/clusters.tcl flow/spares.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc "=$(THREADS)"
 
-$(BUILD)/cts/inputs.sha: $(PLACE) FORCE
+$(BUILD)/cts/inputs.sha: $(ENVIRONMENT) $(PLACE) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(PLACE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/repair.tcl flow/common.tcl flow/rc_corners.tcl flow/wire_rc.tcl flow/strips.tcl flow/clock_leaves.tcl flow/cts.tcl flow/cts_repair.tcl constraints/func.sdc "=$(THREADS)"
+	@$(STAMP) $@ $(ENVIRONMENT) $(PLACE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/repair.tcl flow/common.tcl flow/rc_corners.tcl flow/wire_rc.tcl flow/strips.tcl flow/clock_leaves.tcl flow/cts.tcl flow/cts_repair.tcl constraints/func.sdc "=$(THREADS)"
 
-$(BUILD)/grt/inputs.sha: $(CTS) FORCE
+$(BUILD)/grt/inputs.sha: $(ENVIRONMENT) $(CTS) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(CTS) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/repair.tcl flow/common.tcl flow/rc_corners.tcl flow/grt.tcl constraints/func.sdc "=$(THREADS)"
+	@$(STAMP) $@ $(ENVIRONMENT) $(CTS) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/repair.tcl flow/common.tcl flow/rc_corners.tcl flow/grt.tcl constraints/func.sdc "=$(THREADS)"
 
-$(BUILD)/route/inputs.sha: $(GRT) FORCE
+$(BUILD)/route/inputs.sha: $(ENVIRONMENT) $(GRT) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(GRT) flow/config.tcl flow/route_config.tcl flow/common.tcl flow/eco_common.tcl flow/route.tcl "=$(THREADS)"
+	@$(STAMP) $@ $(ENVIRONMENT) $(GRT) flow/config.tcl flow/route_config.tcl flow/common.tcl flow/eco_common.tcl flow/route.tcl "=$(THREADS)"
 
-$(BUILD)/eco/inputs.sha: $(ROUTE) FORCE
+$(BUILD)/eco/inputs.sha: $(ENVIRONMENT) $(ROUTE) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ROUTE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/common.tcl flow/extract.tcl flow/rc_corners.tcl flow/strips.tcl flow/clock_leaves.tcl flow/eco_skew.tcl flow/eco_scan.tcl flow/eco_common.tcl flow/eco.tcl constraints/func.sdc "=$(THREADS)"
+	@$(STAMP) $@ $(ENVIRONMENT) $(ROUTE) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/common.tcl flow/extract.tcl flow/rc_corners.tcl flow/strips.tcl flow/clock_leaves.tcl flow/eco_skew.tcl flow/eco_scan.tcl flow/eco_common.tcl flow/eco.tcl constraints/func.sdc "=$(THREADS)"
 
-$(BUILD)/final/inputs.sha: $(ECO) FORCE
+$(BUILD)/final/inputs.sha: $(ENVIRONMENT) $(ECO) FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ $(ECO) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/common.tcl flow/rc_corners.tcl flow/final.tcl constraints/func.sdc
+	@$(STAMP) $@ $(ENVIRONMENT) $(ECO) flow/config.tcl flow/route_config.tcl flow/reports.tcl flow/common.tcl flow/rc_corners.tcl flow/final.tcl constraints/func.sdc
 
 $(SYNTH): $(BUILD)/synth/inputs.sha
 	DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_INC="$(RTL_INC)" STAGE_DIR=$(@D) \

@@ -32,7 +32,7 @@ eco-window: $(ECO_DIR)/final/$(ECO_TOP).gds $(ECO_DIR)/floorplan/floorplan.rpt
 # ECO_DIR), which are the same in every checkout.
 ECO_STAMP := python3 $(ECO_SOURCE)/flow/stamp.py
 ECO_COPIED := $(shell cd $(ECO_SOURCE) && find rtl tb tests/cases model -type f 2>/dev/null | LC_ALL=C sort) design.json
-ECO_CONFIG := flow/config.tcl flow/route_config.tcl flow/common.tcl flow/reports.tcl
+ECO_CONFIG := $(ENVIRONMENT) flow/config.tcl flow/route_config.tcl flow/common.tcl flow/reports.tcl
 
 # Patched sources, copied from the source tree
 $(ECO_DIR)/src.sha: FORCE
@@ -46,11 +46,11 @@ $(ECO_DIR)/src/design.json: $(ECO_DIR)/src.sha
 # onto the spare cells' masters only
 ECO_SYNTH_CELLS := $(shell cd $(ECO_SOURCE) && echo 'source flow/config.tcl; source flow/spares.tcl; puts [dict keys [spare_master_set]]' | tclsh)
 
-$(ECO_DIR)/synth/inputs.sha: $(ECO_DIR)/src/design.json FORCE
+$(ECO_DIR)/synth/inputs.sha: $(ENVIRONMENT) $(ECO_DIR)/src/design.json FORCE
 	@mkdir -p $(@D)
 	@test -n "$(ECO_SYNTH_CELLS)" || { echo "no spare masters from flow/spares.tcl"; exit 1; }
-	@cd $(ECO_SOURCE) && $(ECO_STAMP) $@ $$(python3 flow/design_json.py $< files) \
-	    flow/config.tcl flow/synth.tcl flow/abc_delay.script flow/spares.tcl "=$$(python3 flow/design_json.py $< inc)"
+	@cd $(ECO_SOURCE) && $(ECO_STAMP) $@ $$(python3 flow/design_json.py $(ECO_DIR)/src/design.json files) \
+	    $(ENVIRONMENT) flow/config.tcl flow/synth.tcl flow/abc_delay.script flow/spares.tcl "=$$(python3 flow/design_json.py $(ECO_DIR)/src/design.json inc)"
 
 $(ECO_DIR)/synth/$(ECO_TOP).v: $(ECO_DIR)/synth/inputs.sha
 	@mkdir -p $(@D)
@@ -61,7 +61,7 @@ $(ECO_DIR)/synth/$(ECO_TOP).v: $(ECO_DIR)/synth/inputs.sha
 	@cat $(@D)/cell_count.rpt
 
 # Scan flops, as at the floorplan, and the connections for the patch
-$(ECO_DIR)/netlist/inputs.sha: $(ECO_DIR)/synth/$(ECO_TOP).v FORCE
+$(ECO_DIR)/netlist/inputs.sha: $(ENVIRONMENT) $(ECO_DIR)/synth/$(ECO_TOP).v FORCE
 	@mkdir -p $(@D)
 	@$(ECO_STAMP) $@ $(ECO_OUT)/synth/$(ECO_TOP).v $(ECO_CONFIG) flow/eco_window_netlist.tcl "=$(THREADS)"
 
@@ -84,7 +84,7 @@ $(ECO_DIR)/floorplan/floorplan.rpt: FORCE
 # hold the thread count, so as a prerequisite it would be placed and routed
 # again whenever THREADS differs from the run that built it. Its content is
 # in the digests below.
-$(ECO_DIR)/eco/spef.sha: FORCE
+$(ECO_DIR)/eco/spef.sha: $(ENVIRONMENT) FORCE
 	@mkdir -p $(@D)
 	@test -f $(ECO_BASE_DB) || { echo "no base database $(ECO_BASE_DB); make layout builds it"; exit 1; }
 	@$(ECO_STAMP) $@ $(ECO_BASE_DB) $(ECO_CONFIG) flow/extract.tcl
@@ -93,7 +93,7 @@ $(ECO_DIR)/eco/before.spef: $(ECO_DIR)/eco/spef.sha
 	DESIGN_TOP=$(ECO_TOP) STAGE_DIR=$(@D) INPUT=$(ECO_BASE_DB) SPEF=$@ \
 	    $(ECO_SESSION) -log $(@D)/extract.log flow/extract.tcl || (rm -f $@; false)
 
-$(ECO_DIR)/eco/inputs.sha: $(ECO_DIR)/eco/before.spef $(ECO_DIR)/netlist/connections.tcl FORCE
+$(ECO_DIR)/eco/inputs.sha: $(ENVIRONMENT) $(ECO_DIR)/eco/before.spef $(ECO_DIR)/netlist/connections.tcl FORCE
 	@mkdir -p $(@D)
 	@$(ECO_STAMP) $@ $(ECO_BASE_DB) $(ECO_OUT)/eco/before.spef $(ECO_OUT)/netlist/connections.tcl $(ECO_CONFIG) \
 	    flow/spares.tcl flow/eco_metal.tcl flow/eco_window_patch.tcl flow/eco_common.tcl flow/rc_corners.tcl constraints/func.sdc "=$(THREADS)"
@@ -103,7 +103,7 @@ $(ECO_DIR)/eco/$(ECO_TOP).odb: $(ECO_DIR)/eco/inputs.sha
 	    NETLIST=$(ECO_DIR)/netlist/connections.tcl \
 	    $(ECO_SESSION) -log $(@D)/eco.log flow/eco_metal.tcl || (rm -f $@; false)
 
-$(ECO_DIR)/final/inputs.sha: $(ECO_DIR)/eco/$(ECO_TOP).odb FORCE
+$(ECO_DIR)/final/inputs.sha: $(ENVIRONMENT) $(ECO_DIR)/eco/$(ECO_TOP).odb FORCE
 	@mkdir -p $(@D)
 	@$(ECO_STAMP) $@ $(ECO_OUT)/eco/$(ECO_TOP).odb $(ECO_CONFIG) flow/rc_corners.tcl flow/final.tcl constraints/func.sdc
 

@@ -39,7 +39,7 @@ set SPARE_KITS {
         sg13g2_dlygate4sd3_1 4 sg13g2_buf_2 1 sg13g2_antennanp 1
     }
     acs {
-        sg13g2_nand2_1 2 sg13g2_inv_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1
+        sg13g2_nand2_1 1 sg13g2_inv_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1
         sg13g2_o21ai_1 1 sg13g2_mux2_1 1
     }
     ring {
@@ -74,7 +74,7 @@ set SPARE_POOLS {
 # distance from a metric flop to its pool that the loop's slack allows; the
 # floorplan check holds every metric flop to it.
 set SPARE_ACS_REGISTER u_trellis_engine.u_acs_fwd.metric_state*
-set SPARE_ACS_GROUP 3
+set SPARE_ACS_GROUP 2
 set SPARE_ACS_REACH 40
 
 # General clusters over the west band and the channels: core fractions x y
@@ -256,7 +256,7 @@ proc spare_tie {pool kind pins} {
     for {set first 0} {$first < [llength $pins]} {incr first $::SPARE_TIE_LOADS} {
         set index [llength $cells]
         set inst [odb::dbInst_create $block $master spare_${pool}_tie${kind}_$index]
-        set net [odb::dbNet_create $block spare_${pool}_tie${kind}_$index]
+        set net [odb::dbNet_create $block spare_${pool}_tie${kind}_${index}_net]
         [$inst findITerm $port] connect $net
         foreach pin [lrange $pins $first [expr {$first + $::SPARE_TIE_LOADS - 1}]] {
             $pin connect $net
@@ -267,37 +267,68 @@ proc spare_tie {pool kind pins} {
     return $cells
 }
 
-# Chain flops of a clock domain with their places, as the chains run now
-proc spare_chain_flops {} {
-    set flops {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set scd [$inst findITerm SCD]
-        if {$scd eq "NULL" || [$scd getNet] eq "NULL"} continue
-        if {[string match spare_* [$inst getName]]} continue
-        lappend flops $inst
+# Chains as they run now, from each scan input: flop name to chain, and
+# each chain's length
+proc spare_chains {} {
+    set block [ord::get_db_block]
+    set chain_of [dict create]
+    set lengths [dict create]
+    for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        while {$net ne "NULL"} {
+            set next "NULL"
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    set flop [$iterm getInst]
+                    dict set chain_of [$flop getName] $chain
+                    incr length
+                    set next [[$flop findITerm Q] getNet]
+                }
+            }
+            set net $next
+        }
+        dict set lengths $chain $length
     }
-    return $flops
+    if {![dict size $chain_of]} {
+        error "spare cells: no scan chain to join"
+    }
+    return [list $chain_of $lengths]
 }
 
-# The spare flop joins its domain's chain after the nearest chain flop
-proc spare_stitch {spare chain_flops domain_of} {
+# The spare flop joins a chain of its domain after the nearest chain flop,
+# on a chain no more than SPARE_CHAIN_SPREAD flops longer than its domain's
+# shortest, so the chains stay balanced
+set SPARE_CHAIN_SPREAD 2
+proc spare_stitch {spare domain_of chains_var} {
+    upvar $chains_var chains
+    lassign $chains chain_of lengths
     set domain [dict get $domain_of [$spare getName]]
+    set shortest ""
+    dict for {name chain} $chain_of {
+        if {[dict get $domain_of $name] ne $domain} continue
+        set length [dict get $lengths $chain]
+        if {$shortest eq "" || $length < $shortest} {
+            set shortest $length
+        }
+    }
     lassign [spare_middle [list $spare]] x y
+    set block [ord::get_db_block]
     set best ""
-    foreach flop $chain_flops {
-        if {[dict get $domain_of [$flop getName]] ne $domain} continue
-        lassign [spare_middle [list $flop]] fx fy
+    dict for {name chain} $chain_of {
+        if {[dict get $domain_of $name] ne $domain || [dict get $lengths $chain] > $shortest + $::SPARE_CHAIN_SPREAD} continue
+        lassign [spare_middle [list [$block findInst $name]]] fx fy
         set distance [expr {abs($fx - $x) + abs($fy - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $flop]
+            set best [list $distance $name]
         }
     }
     if {$best eq ""} {
         error "spare cells: no chain flop of [$spare getName]'s clock domain"
     }
-    set flop [lindex $best 1]
+    set flop [$block findInst [lindex $best 1]]
+    set chain [dict get $chain_of [$flop getName]]
     set q [[$flop findITerm Q] getNet]
-    set block [ord::get_db_block]
     set link [odb::dbNet_create $block [$spare getName]_q]
     [$spare findITerm Q] connect $link
     foreach iterm [$q getITerms] {
@@ -312,6 +343,9 @@ proc spare_stitch {spare chain_flops domain_of} {
     }
     [$spare findITerm SCD] connect $q
     [$spare findITerm SCE] connect [[$flop findITerm SCE] getNet]
+    dict set chain_of [$spare getName] $chain
+    dict incr lengths $chain
+    set chains [list $chain_of $lengths]
     return $flop
 }
 
@@ -400,10 +434,10 @@ proc insert_spares {report_path} {
     puts $report [format "%-16s %-8s %5s %5s %9s %9s %9s %9s  %s" pool kit flops cells "target x" "target y" "pool x" "pool y" clock]
 
     # Clock domain of each chain flop, by the port behind its clock
-    set chain_flops [spare_chain_flops]
+    set chains [spare_chains]
     set domain_of [dict create]
-    foreach flop $chain_flops {
-        dict set domain_of [$flop getName] [clock_port [$flop findITerm CLK]]
+    foreach name [dict keys [lindex $chains 0]] {
+        dict set domain_of $name [clock_port [[$block findInst $name] findITerm CLK]]
     }
 
     set all {}
@@ -431,7 +465,7 @@ proc insert_spares {report_path} {
     foreach inst $all {
         if {[$inst findITerm SCD] eq "NULL"} continue
         dict set domain_of [$inst getName] [clock_port [$inst findITerm CLK]]
-        spare_stitch $inst $chain_flops $domain_of
+        spare_stitch $inst $domain_of chains
         incr stitched
     }
 
@@ -446,6 +480,7 @@ proc insert_spares {report_path} {
     }
     puts $report ""
     puts $report "spare cells: [llength $all], of them $stitched scan flops on the chains"
+    puts $report "chain lengths: [dict values [lindex $chains 1]]"
     dict for {master count} [lsort -stride 2 $masters] {
         puts $report [format "  %-24s %4d" $master $count]
     }
