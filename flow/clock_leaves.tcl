@@ -2,6 +2,18 @@
 source /opt/signoff/sdc.tcl
 source flow/strips.tcl
 
+# Database objects once each, in the order of their names
+# A handle's text holds its address, so sorting handles gave another order
+# in every run, and the tree stage built its port leaves differently from
+# the same placement.
+proc by_name {objects} {
+    set named [dict create]
+    foreach object $objects {
+        dict set named [$object getName] $object
+    }
+    return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 proc centre {points} {
     set count [llength $points]
     set x [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]
@@ -264,7 +276,7 @@ proc build_leaf {name sinks location source target {max_delays ""}} {
     }
     lassign $best arrival driver
     [$buffer findITerm A] connect [$driver getNet]
-    foreach old [lsort -unique $emptied] {
+    foreach old [by_name $emptied] {
         remove_unloaded $old
     }
 
@@ -496,7 +508,7 @@ proc fix_crossings {} {
         }
         estimate_parasitics -placement
     }
-    foreach net [lsort -unique $emptied] {
+    foreach net [by_name $emptied] {
         remove_unloaded $net
     }
     estimate_parasitics -placement

@@ -211,7 +211,7 @@ foreach pin [concat [get_fanout -from [get_ports {ddc_valid ddc_data[*] frame_st
     lappend port_registers $db_inst
 }
 set groups [dict create]
-foreach inst [lsort -unique $port_registers] {
+foreach inst [by_name $port_registers] {
     set clock_pin [$inst findITerm CLK]
     dict lappend groups [clock_source $clock_pin] [list {*}[$inst getLocation] $clock_pin]
 }

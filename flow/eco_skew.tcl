@@ -81,7 +81,7 @@ proc early_leaves {pattern offset} {
                 $pin disconnect
                 $pin connect $net
             }
-            foreach old [lsort -unique $emptied] {
+            foreach old [by_name $emptied] {
                 remove_unloaded $old
             }
             puts [format "early leaf %s: %d flops of %s, mean %.3f ns, target %.3f ns, gate clocked from %s at %.3f ns" \
@@ -236,7 +236,7 @@ proc recentre_chain_ends {clock ports tolerance patterns} {
     }
     set moved 0
     set seen [dict create]
-    foreach inst [lsort -unique $ends] {
+    foreach inst [by_name $ends] {
         set clock_pin [$inst findITerm CLK]
         if {[clock_name_of_pin $clock_pin] ne $clock} continue
         set arrival [slow_arrival [pin_name $clock_pin]]
