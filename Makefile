@@ -256,7 +256,7 @@ signoff-base: layout
 signoff-eco: eco-window
 	$(call own_check,eco_scan_shift,python3 scripts/scan_shift.py --db $(ECO_FINAL))
 	$(call own_check,eco_floorplan,openroad -python -exit -no_splash scripts/check_floorplan.py $(ECO_FINAL))
-	$(call own_check,eco_count,openroad -python -exit -no_splash scripts/eco_count.py $(FINAL) $(ECO_FINAL) --report $(ECO_BUILD)/eco_count.rpt)
+	$(call own_check,eco_count,openroad -python -exit -no_splash scripts/eco_count.py $(FINAL) $(ECO_FINAL) --metal-only --report $(ECO_BUILD)/eco_count.rpt)
 	$(call own_check,signoff_eco,signoff run $(ECO_SIGNOFF_CONFIG) --record)
 
 # The revision's metal-only ECO on the routed base (flow/eco_metal.tcl)

@@ -55,6 +55,8 @@ clock of each chain            a flop on chains 0 to 6 is not clocked from ``clk
                                and buffers)
 balance                        the lengths of chains 0 to 6 differ by more than 8 flops
 coverage                       a flop of the netlist is on no chain or on two chains
+spares                         a spare flop (an ``sg13g2_sdf*`` named ``spare_*``) is on no
+                               chain
 last flop                      a chain ends on a flop whose name contains ``first_stage``
 single driver                  any net of the netlist has more than one driver
 ============================== ==============================================================
@@ -91,8 +93,10 @@ Run it with::
 It takes one to two minutes with either set of models. Scratch files go
 to ``build/scansim``. ``--netlist FILE`` checks a netlist file instead of
 the database, which is how the bad inputs below were made. The script
-prints one line per chain and exits with 1 if any chain fails, if any rule
-fails or if the netlist cannot be written, traced or simulated.
+prints one line per chain, with its count of spare flops, and the total of
+spare flops. It exits with 1 if any chain fails, if any rule fails or if the
+netlist cannot be written, traced or simulated. A net named like an instance
+makes the netlist illegal Verilog, and the script stops on it before Icarus.
 
 Four-state reset simulation
 ---------------------------

@@ -706,9 +706,12 @@ breaks an antenna ratio afterwards takes the nearest free spare diode and
 is routed again, because the router's own antenna repair would add diodes.
 ``final.tcl`` and the GDS recipe are the base's. Each step of
 ``flow/eco_window.mk`` reruns when the digest of its inputs changes, as the
-base's stages do. ``scripts/eco_count.py --metal-only`` reports the spares
-used by master and pool and fails on any added, moved, resized or removed
-cell.
+base's stages do. ``scripts/eco_count.py --metal-only`` lists the spares
+that the revision used, by master and by pool, and fails on any cell added,
+moved, resized or removed. A spare counts as used when any of its pins is on
+another net than in the base, or its output drives other loads. A tie cell
+that only loses loads is not counted, because that happens whenever a spare
+beside it is used.
 
 Release 1.0 delivered the revision as a placement ECO on a base without
 spares. That stage placed new cells beside their logic and added 135 cells
@@ -790,11 +793,29 @@ ACS units                      the bounding box of each ACS and its loop cone at
                                worst slack at placement is reported beside it
 pin rows                       every capture flop of an SRAM output inside its fence; the
                                mean and worst distance to the captured pin are reported
+spare pools complete           every pool of ``flow/spares.tcl`` present, with exactly its
+                               kit's masters and the tie cells that the kit needs at
+                               ``SPARE_TIE_LOADS`` pins each, and no spare cell outside a pool
+spare cells fixed              every spare cell FIRM
+spare pools at target          every cell of a pool within 100 um (Manhattan) of the pool's
+                               target
+spare ACS reach                every forward ACS metric flop within ``SPARE_ACS_REACH``
+                               (Manhattan) of the middle of its group's pool
 ============================== ============================================================
 
 The loop slack comes from ``place/acs_loops.rpt``, which the placement stage
 writes. On a database of a later stage the line says that it is not
 reported there, because sign-off judges setup on the routed design.
+
+The spare checks read their settings from ``flow/spares.tcl`` and find each
+pool's target as that script does, on the registers of the database being
+checked. The metric register is cut into groups again by place, so a group
+and its pool are matched by index. A table gives each pool's cells by kind,
+its ties (low and high), the distance from its target to its farthest cell,
+and for an acs pool the distance to its farthest metric flop. Totals by
+master (against the kits) and by region follow. A database without spare
+cells fails, because the base must carry them. A used spare keeps its name,
+master and place, so the same checks apply to the revision's database.
 
 Clock groups
 ------------

@@ -23,7 +23,7 @@ ECO_EMPTY_CELLS := RM_IHPSG13_2P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 FORCE:
 
 eco-window: $(ECO_DIR)/final/$(ECO_TOP).gds $(ECO_DIR)/floorplan/floorplan.rpt
-	openroad -python -exit -no_splash scripts/eco_count.py $(ECO_BASE_DB) $(ECO_DIR)/final/$(ECO_TOP).odb \
+	openroad -python -exit -no_splash scripts/eco_count.py $(ECO_BASE_DB) $(ECO_DIR)/final/$(ECO_TOP).odb --metal-only \
 	    --report $(ECO_DIR)/eco_count.rpt
 
 # Each step reruns when the digest of its inputs changes, never on dates

@@ -13,7 +13,7 @@ VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 VIEWS_WORK := $(VIEWS_OUT)/work
 VIEWS_STAMP := $(VIEWS_WORK)/inputs.sha
-VIEWS_FILES := $(TOP).gds $(TOP).lef $(TOP).v \
+VIEWS_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_spares.txt \
     $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
     $(foreach mode,$(VIEWS_MODES),$(TOP)_$(mode).sdc)
 
@@ -53,6 +53,10 @@ $(VIEWS_OUT)/$(TOP).v: $(VIEWS_STAMP)
 	    $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/verilog.log flow/views_verilog.tcl $(VIEWS_OR_REMOVE)
 	DESIGN_TOP=$(TOP) VIEW=netlist NETLIST=$@ CELL_COUNT=$(VIEWS_WORK)/cell_count.txt \
 	    $(VIEWS_STA) flow/views_check.tcl $(VIEWS_OR_REMOVE)
+
+# Spare cells for a later metal fix
+$(VIEWS_OUT)/$(TOP)_spares.txt: $(VIEWS_STAMP)
+	$(VIEWS_ENV) SPARES=$@ $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/spares.log flow/views_spares.tcl $(VIEWS_OR_REMOVE)
 
 # Parasitics, one extraction per corner
 $(VIEWS_OUT)/$(TOP)_%.spef: $(VIEWS_OUT)/$(TOP).v

@@ -1,6 +1,7 @@
 """Floorplan targets of the placed block, run as: openroad -python -exit scripts/check_floorplan.py DB"""
 
 import fnmatch
+import math
 import os
 import re
 import subprocess
@@ -10,8 +11,14 @@ import tomllib
 import odb
 
 CONFIG = "flow/config.tcl"
+SPARES = "flow/spares.tcl"
 LIMITS = "signoff/leie_demod.limits.toml"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+# Fences, macro halos and the pools placed before it can push a pool's
+# block off its target, so its farthest cell is held to this many um
+# (Manhattan) of the target
+SPARE_TARGET_DISTANCE = 100
+SPARE_KINDS = ["flops", "gates", "delay", "buffers", "diodes", "ties"]
 
 failures = []
 
@@ -28,6 +35,7 @@ def read_config():
         "STRIP_MACRO_GAP", "ALPHA_REORDER_GAP", "S4_WEST_SHIFT", "TRACK_PITCH_X", "FRONT_END_DENSITY_MAX",
         "PIN_LAYERS", "WEST_PINS", "EAST_PINS", "SOUTH_PINS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
         "SCAN_CORE_CHAINS", "SCAN_FLOP_CELL", "ACS_UNITS", "ACS_CLUSTER_DENSITY", "PIN_ROW_DEPTH",
+        "TIE_LOW", "TIE_HIGH",
     ]
     script = f"source {CONFIG}\n"
     for name in names:
@@ -50,6 +58,63 @@ def read_config():
         if name not in config:
             raise RuntimeError(f"{CONFIG} does not set {name}")
     return config
+
+
+def read_spares():
+    if not os.path.isfile(SPARES):
+        raise RuntimeError(f"no {SPARES}")
+    names = ["SPARE_ACS_REGISTER", "SPARE_ACS_GROUP", "SPARE_ACS_REACH", "SPARE_TIE_LOADS"]
+    script = f"source {SPARES}\n"
+    script += 'foreach {kit masters} $SPARE_KITS { puts "KIT\t$kit\t[join $masters " "]" }\n'
+    script += 'foreach pool $SPARE_POOLS { lassign $pool name kit clock patterns; puts "POOL\t$name\t$kit\t[join $patterns " "]" }\n'
+    script += 'foreach cluster $SPARE_GENERAL { lassign $cluster name x y; puts "GENERAL\t$name\t$x\t$y" }\n'
+    for name in names:
+        script += f'puts "{name}\t${name}"\n'
+    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
+    spares = {"KIT": {}, "POOL": [], "GENERAL": []}
+    for line in text.splitlines():
+        key, *fields = line.split("\t")
+        if key == "KIT" and len(fields) == 2:
+            words = fields[1].split()
+            spares["KIT"][fields[0]] = {master: int(count) for master, count in zip(words[::2], words[1::2])}
+        elif key == "POOL" and len(fields) == 3:
+            spares["POOL"].append((fields[0], fields[1], fields[2].split()))
+        elif key == "GENERAL" and len(fields) == 3:
+            spares["GENERAL"].append((fields[0], float(fields[1]), float(fields[2])))
+        elif key in names and len(fields) == 1:
+            spares[key] = fields[0]
+        else:
+            raise RuntimeError(f"cannot read the settings of {SPARES}: {line!r}")
+    for name in names:
+        if name not in spares:
+            raise RuntimeError(f"{SPARES} does not set {name}")
+    if not spares["KIT"] or not spares["POOL"] or not spares["GENERAL"]:
+        raise RuntimeError(f"{SPARES} sets no kits, pools or general clusters")
+    return spares
+
+
+def tcl_match(pattern, name):
+    """Tcl's string match, which the flow uses to find registers."""
+    expression = ""
+    position = 0
+    while position < len(pattern):
+        char = pattern[position]
+        if char == "*":
+            expression += ".*"
+        elif char == "?":
+            expression += "."
+        elif char == "\\" and position + 1 < len(pattern):
+            position += 1
+            expression += re.escape(pattern[position])
+        elif char == "[" and "]" in pattern[position + 1:]:
+            end = pattern.index("]", position + 1)
+            members = pattern[position + 1:end]
+            expression += "[" + "".join(c if c == "-" else re.escape(c) for c in members) + "]"
+            position = end
+        else:
+            expression += re.escape(char)
+        position += 1
+    return re.fullmatch(expression, name, re.S) is not None
 
 
 def number(config, name):
@@ -160,8 +225,213 @@ def loop_slacks(path):
     return slacks
 
 
+def spare_kind(master):
+    name = master.getName()
+    if master.isSequential():
+        return "flops"
+    for prefix, kind in (("sg13g2_dlygate", "delay"), ("sg13g2_buf_", "buffers"), ("sg13g2_antenna", "diodes"),
+                         ("sg13g2_tie", "ties")):
+        if name.startswith(prefix):
+            return kind
+    return "gates"
+
+
+def centre(inst):
+    rect = box(inst.getBBox())
+    return (rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2
+
+
+def spare_registers(block, pattern):
+    found = [inst for inst in block.getInsts() if inst.getMaster().isSequential()
+             and not inst.getName().startswith("spare_") and tcl_match(pattern, inst.getName())]
+    if not found:
+        raise RuntimeError(f"no register matches {pattern}")
+    return found
+
+
+def spare_middle(insts):
+    points = [centre(inst) for inst in insts]
+    return sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points)
+
+
+def spare_groups(insts, size):
+    """Registers cut across the longer side of their spread, at the median, until each part holds at most size."""
+    if len(insts) <= size:
+        return [insts]
+    xs = [inst.getLocation()[0] for inst in insts]
+    ys = [inst.getLocation()[1] for inst in insts]
+    axis = 0 if max(xs) - min(xs) >= max(ys) - min(ys) else 1
+    ordered = sorted(insts, key=lambda inst: inst.getLocation()[axis])
+    half = len(ordered) // 2
+    return spare_groups(ordered[:half], size) + spare_groups(ordered[half:], size)
+
+
+def kit_ties(db, kit, loads):
+    """Tie cells a kit needs: inputs low, flop resets high, SPARE_TIE_LOADS pins on each."""
+    low = high = 0
+    for master_name, count in kit.items():
+        master = db.findMaster(master_name)
+        if master is None:
+            raise RuntimeError(f"no master {master_name}")
+        for mterm in master.getMTerms():
+            if mterm.getSigType() in ("POWER", "GROUND") or mterm.getIoType() != "INPUT":
+                continue
+            if mterm.getName() == "RESET_B":
+                high += count
+            elif mterm.getName() not in ("CLK", "SCD", "SCE"):
+                low += count
+    return math.ceil(low / loads), math.ceil(high / loads)
+
+
+def spare_pools(block, spares):
+    """Pools as flow/spares.tcl draws them: name, kit, region, target, the reason when there is no target,
+    and the metric flops of an acs pool's group."""
+    pools = []
+    for name, kit, patterns in spares["POOL"]:
+        try:
+            registers = [inst for pattern in patterns for inst in spare_registers(block, pattern)]
+            pools.append((name, kit, "revision", spare_middle(registers), None, []))
+        except RuntimeError as error:
+            pools.append((name, kit, "revision", None, str(error), []))
+
+    # Forward ACS groups
+    try:
+        groups = spare_groups(spare_registers(block, spares["SPARE_ACS_REGISTER"]), int(spares["SPARE_ACS_GROUP"]))
+        for k, group in enumerate(groups):
+            pools.append((f"acs_fwd_{k}", "acs", "acs_fwd", spare_middle(group), None, group))
+    except RuntimeError as error:
+        pools.append(("acs_fwd_0", "acs", "acs_fwd", None, str(error), []))
+
+    core = block.getCoreArea()
+    for name, x, y in spares["GENERAL"]:
+        target = (math.floor(core.xMin() + x * core.dx() + 0.5), math.floor(core.yMin() + y * core.dy() + 0.5))
+        pools.append((name, "general", name.split("_")[0], target, None, []))
+    return pools
+
+
+def check_spares(db, block, config, spares):
+    dbu = block.getDbUnitsPerMicron()
+    found = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    if not found:
+        check("spare cells", False, f"none in this database, but the base must carry the pools of {SPARES}")
+        return
+
+    pools = spare_pools(block, spares)
+    names = {pool[0] for pool in pools}
+    members = {name: [] for name in names}
+    strays = []
+    for inst in found:
+        match = re.fullmatch(r"spare_(.+?)_(tie(lo|hi)_)?\d+", inst.getName())
+        if match and match.group(1) in names:
+            members[match.group(1)].append((inst, match.group(3)))
+        else:
+            strays.append(inst.getName())
+    tie_masters = {"lo": config["TIE_LOW"][0], "hi": config["TIE_HIGH"][0]}
+    loads = int(spares["SPARE_TIE_LOADS"])
+    reach = float(spares["SPARE_ACS_REACH"])
+
+    print(f"NOTE  {'spare pools':<28} distance is Manhattan, from the target to the farthest cell centre, "
+          f"reach from the pool's middle to the farthest metric flop of its group")
+    print(f"      {'pool':<14} {'kit':<8} {'flops':>5} {'gates':>5} {'delay':>5} {'buffers':>7} {'diodes':>6} "
+          f"{'ties':>5} {'to target':>9} {'reach':>6}")
+    incomplete, loose, far, short = [], [], [], []
+    by_master, by_region, kit_total = {}, {}, {}
+    worst_target, worst_reach, metric_flops = (0.0, ""), (0.0, ""), 0
+    for name, kit_name, region, target, reason, group in pools:
+        cells = members[name]
+        kinds = dict.fromkeys(SPARE_KINDS, 0)
+        masters = {}
+        ties = {"lo": 0, "hi": 0}
+        problems = [reason] if reason else []
+        for inst, tie in cells:
+            master = inst.getMaster().getName()
+            kind = spare_kind(inst.getMaster())
+            kinds[kind] += 1
+            by_master[master] = by_master.get(master, 0) + 1
+            by_region.setdefault(region, dict.fromkeys(SPARE_KINDS, 0))[kind] += 1
+            if tie:
+                ties[tie] += 1
+                if master != tie_masters[tie]:
+                    problems.append(f"{inst.getName()} is a {master}")
+            else:
+                masters[master] = masters.get(master, 0) + 1
+            if inst.getPlacementStatus() != "FIRM":
+                loose.append(f"{inst.getName()} {inst.getPlacementStatus()}")
+
+        # Kit and ties
+        kit = spares["KIT"].get(kit_name)
+        if kit is None:
+            problems.append(f"no kit {kit_name}")
+        else:
+            for master, count in kit.items():
+                kit_total[master] = kit_total.get(master, 0) + count
+            for master in sorted(set(kit) | set(masters)):
+                if masters.get(master, 0) != kit.get(master, 0):
+                    problems.append(f"{master} {masters.get(master, 0)} of {kit.get(master, 0)}")
+            low, high = kit_ties(db, kit, loads)
+            kit_total[tie_masters["lo"]] = kit_total.get(tie_masters["lo"], 0) + low
+            kit_total[tie_masters["hi"]] = kit_total.get(tie_masters["hi"], 0) + high
+            if (ties["lo"], ties["hi"]) != (low, high):
+                problems.append(f"ties {ties['lo']} low and {ties['hi']} high, the kit needs {low} and {high}")
+        if not cells:
+            problems = ["missing"]
+
+        # Distance to the target and reach of the metric flops
+        distance = reach_text = "-"
+        if cells and not target:
+            far.append(name)
+        if cells and target:
+            points = [centre(inst) for inst, _ in cells]
+            farthest = max(abs(x - target[0]) + abs(y - target[1]) for x, y in points) / dbu
+            distance = f"{farthest:.1f}"
+            if farthest > SPARE_TARGET_DISTANCE:
+                far.append(name)
+            worst_target = max(worst_target, (farthest, name))
+        metric_flops += len(group)
+        if group and not cells:
+            short += [(name, flop.getName()) for flop in group]
+        if group and cells:
+            rects = [box(inst.getBBox()) for inst, _ in cells]
+            middle = ((min(r[0] for r in rects) + max(r[2] for r in rects)) / 2,
+                      (min(r[1] for r in rects) + max(r[3] for r in rects)) / 2)
+            spans = [(abs(x - middle[0]) + abs(y - middle[1])) / dbu for x, y in map(centre, group)]
+            reach_text = f"{max(spans):.1f}"
+            short += [(name, flop.getName()) for flop, span in zip(group, spans) if span > reach]
+            worst_reach = max(worst_reach, (max(spans), name))
+        if problems:
+            incomplete.append(name)
+        print(f"      {name:<14} {kit_name:<8} {kinds['flops']:5d} {kinds['gates']:5d} {kinds['delay']:5d} "
+              f"{kinds['buffers']:7d} {kinds['diodes']:6d} {ties['lo']:2d}+{ties['hi']:<2d} {distance:>9} {reach_text:>6}"
+              + (f"  {', '.join(problems[:4])}" if problems else ""))
+
+    # Totals
+    print(f"NOTE  {'spare cells by master':<28} {'master':<22} {'cells':>5} {'kits':>5}")
+    for master in sorted(set(by_master) | set(kit_total)):
+        print(f"      {'':<28} {master:<22} {by_master.get(master, 0):5d} {kit_total.get(master, 0):5d}")
+    print(f"NOTE  {'spare cells by region':<28} {'region':<10} " + " ".join(f"{kind:>7}" for kind in SPARE_KINDS))
+    for region, kinds in by_region.items():
+        print(f"      {'':<28} {region:<10} " + " ".join(f"{kinds[kind]:7d}" for kind in SPARE_KINDS))
+    total = sum(by_master.values())
+    print(f"      {'':<28} {'total':<10} " + " ".join(f"{sum(kinds[kind] for kinds in by_region.values()):7d}"
+                                                  for kind in SPARE_KINDS) + f"  {total} cells")
+
+    check("spare pools complete", not incomplete and not strays,
+          f"{len(pools) - len(incomplete)} of {len(pools)} pools match their kit"
+          + (f", incomplete {incomplete[:6]}" if incomplete else "")
+          + (f", {len(strays)} spare cells in no pool ({strays[0]} ...)" if strays else ""))
+    check("spare cells fixed", not loose, f"{total - len(loose)} of {total} FIRM" + (f", first {loose[0]}" if loose else ""))
+    check("spare pools at target", not far and worst_target[1] != "",
+          f"worst {worst_target[0]:.1f} um ({worst_target[1]}), limit {SPARE_TARGET_DISTANCE:.0f} um"
+          + (f", beyond it {far}" if far else ""))
+    check("spare ACS reach", not short and metric_flops > 0,
+          f"{metric_flops} metric flops, worst {worst_reach[0]:.1f} um ({worst_reach[1]}), limit {reach:.0f} um"
+          + (f", {len(short)} beyond it in {sorted({pool for pool, _ in short}, key=lambda pool: int(pool.split('_')[-1]))}"
+             f" (first {short[0][1]})" if short else ""))
+
+
 def main(path):
     config = read_config()
+    spares = read_spares()
     with open(LIMITS, "rb") as limits_file:
         limits = tomllib.load(limits_file)
 
@@ -421,6 +691,9 @@ def main(path):
     balanced = min(core_lengths) > 0 and max(core_lengths) - min(core_lengths) <= max(2, 0.1 * max(core_lengths))
     check("scan chains", -1 not in lengths and seen == flops and balanced,
           f"lengths {lengths}, {len(seen)} of {len(flops)} flops on a chain")
+
+    # Spare cells
+    check_spares(db, block, config, spares)
 
 
 if __name__ == "__main__":

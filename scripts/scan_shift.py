@@ -528,6 +528,15 @@ def main():
                        check=True, stdout=subprocess.DEVNULL)
     netlist = Netlist(netlist_file)
 
+    # Verilog gives nets and instances one name space, so a net named like an
+    # instance makes the netlist illegal. iverilog would refuse it with an
+    # error per name, so the names are reported here once.
+    nets = {net for _, pins in netlist.instances.values() for net in pins.values() if net}
+    clashes = sorted(set(netlist.instances) & nets)
+    if clashes:
+        raise CheckError("%d names are both an instance and a net in %s, first %s"
+                         % (len(clashes), netlist_file, ", ".join(clashes[:3])))
+
     # Cell functions from the kit's Liberty
     used = sorted({cell for cell, _ in netlist.instances.values()})
     trees = read_liberty(CELL_LIBERTY, used)
@@ -577,6 +586,8 @@ def main():
         if "first_stage" in traced[0][-1]:
             notes[chain].append("ends on synchronizer first stage %s" % traced[0][-1])
     unchained = [flop for flop in flops if flop not in owner]
+    spares = {name for name, (cell, _) in netlist.instances.items() if name.startswith("spare_") and cell.startswith("sg13g2_sdf")}
+    stray_spares = sorted(flop for flop in spares if flop not in owner)
     shared = [flop for flop, owners in owner.items() if len(owners) > 1]
     for chain, found in notes.items():
         for note in found[:3]:
@@ -641,7 +652,9 @@ def main():
         delay = observed_delay(samples, pattern, parity)
         ok = delay == length and not notes[chain]
         shown = "none" if delay is None else str(delay)
-        print("chain %d  %-7s  %4d flops  delay %4s  %s" % (chain, clock, length, shown, "PASS" if ok else "FAIL"))
+        spare_count = sum(1 for flop in members if flop in spares)
+        print("chain %d  %-7s  %4d flops  %3d spare  delay %4s  %s"
+              % (chain, clock, length, spare_count, shown, "PASS" if ok else "FAIL"))
         if delay is None:
             window = samples[length:length + pattern_length]
             wrong = sum(1 for sample, bit in zip(window, pattern) if sample != str(bit ^ parity))
@@ -667,6 +680,10 @@ def main():
         failures.append("%d flops on no chain, first %s" % (len(unchained), unchained[0]))
     if shared:
         failures.append("%d flops on several chains, first %s" % (len(shared), shared[0]))
+    print("spares   %d spare flops, %d on a chain, %d on none  %s"
+          % (len(spares), len(spares) - len(stray_spares), len(stray_spares), "FAIL" if stray_spares else "PASS"))
+    if stray_spares:
+        failures.append("%d spare flops on no chain: %s" % (len(stray_spares), ", ".join(stray_spares[:4])))
 
     for failure in failures:
         print("  " + failure)

@@ -1,0 +1,146 @@
+"""Spare-cell faults in a copy of a database, for testing the checks:
+openroad -python -exit -no_splash tests/cases/spare_faults.py IN_DB OUT_DB FAULT..."""
+
+import sys
+
+import odb
+
+
+def spare(block, pool, master):
+    prefix = f"spare_{pool}_"
+    for inst in block.getInsts():
+        name = inst.getName()
+        if name.startswith(prefix) and name[len(prefix):].isdigit() and inst.getMaster().getName().startswith(master):
+            return inst
+    raise RuntimeError(f"no spare {master}* in pool {pool}")
+
+
+# Spare gates and tie nets are dont_touch, which odb enforces on every edit
+def reconnect(iterm, net):
+    iterm.getInst().setDoNotTouch(False)
+    if iterm.getNet() is not None:
+        iterm.getNet().setDoNotTouch(False)
+    iterm.disconnect()
+    iterm.connect(net)
+
+
+def shift(inst, dx, dy):
+    status = inst.getPlacementStatus()
+    inst.setPlacementStatus("PLACED")
+    x, y = inst.getLocation()
+    inst.setLocation(x + dx, y + dy)
+    inst.setPlacementStatus(status)
+
+
+def nearest_register(block, inst):
+    x, y = inst.getLocation()
+    registers = [other for other in block.getInsts() if other.getMaster().isSequential()
+                 and not other.getName().startswith("spare_") and other.findITerm("RESET_B") is not None]
+    return min(registers, key=lambda other: abs(other.getLocation()[0] - x) + abs(other.getLocation()[1] - y))
+
+
+def move(block, dbu):
+    shift(spare(block, "filter", "sg13g2_nand2"), 150 * dbu, 0)
+
+
+def remove(inst):
+    inst.setDoNotTouch(False)
+    for iterm in inst.getITerms():
+        if iterm.getNet() is not None:
+            iterm.getNet().setDoNotTouch(False)
+    odb.dbInst.destroy(inst)
+
+
+def destroy(block, dbu):
+    remove(spare(block, "c2_middle", "sg13g2_o21ai"))
+
+
+def drop_pool(block, dbu):
+    for inst in list(block.getInsts()):
+        if inst.getName().startswith("spare_c3_east_"):
+            remove(inst)
+
+
+def unfix(block, dbu):
+    spare(block, "band_north", "sg13g2_inv").setPlacementStatus("PLACED")
+
+
+def acs(block, dbu):
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_acs_fwd_3_"):
+            shift(inst, 0, 150 * dbu)
+
+
+def unchain(block, dbu):
+    flop = spare(block, "c2_middle", "sg13g2_sdf")
+    into = flop.findITerm("SCD").getNet()
+    link = flop.findITerm("Q").getNet()
+    for iterm in list(link.getITerms()):
+        if iterm.getMTerm().getName() == "SCD":
+            reconnect(iterm, into)
+    for bterm in list(link.getBTerms()):
+        bterm.disconnect()
+        bterm.connect(into)
+    flop.findITerm("SCD").disconnect()
+
+
+# The flow gives each spare tie cell and its net one name, which a Verilog
+# netlist cannot hold, so the nets are renamed for a netlist that compiles
+def tie_nets(block, dbu):
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("sg13g2_tie"):
+            net = block.findNet(inst.getName())
+            if net is not None:
+                net.setDoNotTouch(False)
+                net.rename(inst.getName() + "_net")
+                net.setDoNotTouch(True)
+
+
+# Metal-only use of a spare inverter and flop beside a register
+def use(block, dbu):
+    gate = spare(block, "ring_write", "sg13g2_inv")
+    flop = spare(block, "ring_write", "sg13g2_sdf")
+    register = nearest_register(block, gate)
+    source = register.findITerm("Q").getNet()
+    loads = [iterm for iterm in source.getITerms() if iterm.isInputSignal()
+             and not iterm.getInst().getMaster().isSequential()]
+    if len(loads) < 2:
+        raise RuntimeError(f"{source.getName()} has too few gate loads")
+    inverted = odb.dbNet.create(block, "eco_spare_inverted")
+    reconnect(gate.findITerm("A"), source)
+    gate.findITerm("Y").connect(inverted)
+    reconnect(loads[0], inverted)
+    reconnect(flop.findITerm("D"), inverted)
+    reconnect(flop.findITerm("RESET_B"), register.findITerm("RESET_B").getNet())
+    reconnect(loads[1], flop.findITerm("Q").getNet())
+
+
+def move_cell(block, dbu):
+    register = nearest_register(block, spare(block, "ring_write", "sg13g2_inv"))
+    shift(register, round(0.48 * dbu), 0)
+
+
+def add(block, dbu):
+    master = block.getDataBase().findMaster("sg13g2_buf_2")
+    inst = odb.dbInst.create(block, master, "eco_added_buffer")
+    x, y = spare(block, "c3_east", "sg13g2_buf").getLocation()
+    inst.setLocation(x, y + round(3.78 * dbu))
+    inst.setPlacementStatus("PLACED")
+
+
+FAULTS = {"move": move, "destroy": destroy, "drop_pool": drop_pool, "unfix": unfix, "acs": acs, "unchain": unchain,
+          "tie_nets": tie_nets, "use": use, "move_cell": move_cell, "add": add}
+
+if __name__ == "__main__":
+    if len(sys.argv) < 4 or any(fault not in FAULTS for fault in sys.argv[3:]):
+        print(f"usage: spare_faults.py IN_DB OUT_DB {{{','.join(FAULTS)}}}...")
+        sys.exit(2)
+    db = odb.dbDatabase.create()
+    if odb.read_db(db, sys.argv[1]) is None:
+        print(f"cannot read {sys.argv[1]}")
+        sys.exit(2)
+    block = db.getChip().getBlock()
+    for fault in sys.argv[3:]:
+        FAULTS[fault](block, block.getDbUnitsPerMicron())
+        print(f"{fault} written")
+    odb.write_db(db, sys.argv[2])
