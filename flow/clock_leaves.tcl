@@ -638,3 +638,105 @@ proc hang_pin {iterm buffer target} {
     puts [format "%s: from %s and %d delay buffers, leaf %s %.3f ns for %.3f ns" [pin_name $iterm] \
         [pin_name $driver] $delays [$buffer getName] [lindex [leaf_arrival $buffer] 1] $target]
 }
+
+# Slew at a pin at one corner, the worse edge, ns
+proc corner_slew {name corner} {
+    set scene [sta::find_scene $corner]
+    set slew 0.0
+    foreach vertex [[sta::find_pin $name] vertices] {
+        foreach edge {rise fall} {
+            set slew [expr {max($slew, [$vertex slew_scenes_string $edge $scene max 0 4])}]
+        }
+    }
+    return $slew
+}
+
+# Clock pins over the slew target
+# The Metal5 estimate gives clock wires less than half their routed
+# capacitance and draws a net straight across a strip, so the check
+# estimates clock nets on CLOCK_SLEW_WIRE_R and CLOCK_SLEW_WIRE_C instead and
+# takes every clock pin whose route must go round a strip as over the
+# target. A buffer driver below the largest of CTS_BUFFERS is sized up one
+# step. Otherwise the pins over the target move to a leaf buffer of their
+# own at their middle, or at the strip's end for pins beyond a strip.
+# Buffer inputs are not checked, because the buffer restores the edge.
+proc repair_clock_slew {} {
+    set block [ord::get_db_block]
+    foreach corner {slow fast} {
+        set scale [dict get $::RC_CORNER_SCALE $corner]
+        set_wire_rc -corner $corner -clock -resistance $::CLOCK_SLEW_WIRE_R -capacitance [expr {$::CLOCK_SLEW_WIRE_C * $scale}]
+    }
+    set sized 0
+    set buffered 0
+    for {set pass 1} {$pass <= $::CLOCK_SLEW_PASSES} {incr pass} {
+        estimate_parasitics -placement
+        set changed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            lassign [$driver getAvgXY] found xd yd
+            set over {}
+            set crossing 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [is_buffer [$iterm getInst]] || [is_dummy [$iterm getInst]]} continue
+                lassign [$iterm getAvgXY] found x y
+                set detour [strip_detour $xd $yd $x $y]
+                set slew [corner_slew [pin_name $iterm] slow]
+                if {$slew > $::CLOCK_SLEW_TARGET || $detour > 0} {
+                    lappend over [list $x $y $iterm]
+                    puts [format "clock slew: %s %.3f ns from %s, %.0f um round a strip" [pin_name $iterm] $slew \
+                        [pin_name $driver] [expr {$detour / double([$block getDbUnitsPerMicron])}]]
+                }
+                if {$detour > 0} {
+                    set crossing 1
+                }
+            }
+            if {![llength $over]} continue
+            incr changed
+
+            set inst [$driver getInst]
+            set index [lsearch -exact $::CTS_BUFFERS [[$inst getMaster] getName]]
+            if {!$crossing && $index >= 0 && $index < [llength $::CTS_BUFFERS] - 1} {
+                set master [lindex $::CTS_BUFFERS $index+1]
+                puts "clock slew: [$inst getName] sized to $master"
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                incr sized
+                continue
+            }
+
+            foreach part [split_by_place $over $::CTS_CLUSTER_SIZE $::CLOCK_LEAF_SPAN] {
+                lassign [centre [lmap member $part {lrange $member 0 1}]] x y
+                if {[strip_detour $xd $yd $x $y] > 0} {
+                    lassign [strip_corner $xd $yd $x $y] x y
+                }
+                incr buffered
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::CLOCK_LEAF_BUFFER] clkbuf_slew_$buffered]
+                set leaf_net [odb::dbNet_create $block clknet_slew_$buffered]
+                $leaf_net setSigType CLOCK
+                [$buffer findITerm A] connect $net
+                [$buffer getFirstOutput] connect $leaf_net
+                foreach member $part {
+                    set iterm [lindex $member 2]
+                    $iterm disconnect
+                    $iterm connect $leaf_net
+                }
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+            }
+        }
+        global_connect
+        if {!$changed} break
+    }
+    estimate_parasitics -placement
+    set worst 0.0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [is_buffer [$iterm getInst]] || [is_dummy [$iterm getInst]]} continue
+            set worst [expr {max($worst, [corner_slew [pin_name $iterm] slow])}]
+        }
+    }
+    puts [format "clock slew: %d drivers sized, %d leaf buffers, worst clock pin %.3f ns at the slow corner" $sized $buffered $worst]
+    set_wire_rc -clock -layer Metal5
+    estimate_parasitics -placement
+}

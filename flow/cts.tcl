@@ -278,6 +278,9 @@ foreach {pattern offset} $USEFUL_SKEW {
     }
 }
 
+# Clock pin slews
+repair_clock_slew
+
 detailed_placement
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]

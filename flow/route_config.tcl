@@ -59,6 +59,18 @@ set CLOCK_LEAF_DELAYS 4
 # or of a useful-skew leaf
 set CLOCK_PAD_DELAYS 8
 
+# Clock pin slews, checked after the leaf edits on wire values of their own
+# (ns, kohm/um, pF/um). The Metal5 estimate read the worst clock pins of the
+# previous release at 0.05 to 0.13 ns where its routed layout gave 0.17 to
+# 0.24 ns. On the mean of the platform's Metal3 and Metal4 values, scaled by
+# corner, every clock pin of that tree read at 0.12 ns or less was routed at
+# 0.132 ns or less, apart from pins beyond a strip, which the check counts
+# as over the target whatever their estimate.
+set CLOCK_SLEW_TARGET 0.12
+set CLOCK_SLEW_WIRE_R 1.09E-03
+set CLOCK_SLEW_WIRE_C 1.75E-04
+set CLOCK_SLEW_PASSES 4
+
 # Useful skew: flops by name and their leaves' offset from the register
 # mean (ns), with the reasons in flow/cts.tcl
 # The LLR unit's alpha_word register was clocked 0.80 ns late while the alpha
