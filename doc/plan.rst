@@ -784,8 +784,8 @@ The pools are inserted by ``flow/spares.tcl`` in the placement stage, after
 the ACS clusters are drawn and before legalization, repair and the tree.
 Each pool's cells fill a block of three rows, as near its place as the rows,
 the macros' halos, the pin-row fences and the blockages allow, and are fixed
-there. Gate inputs are tied low, flop data inputs low and flop resets high,
-at most eight inputs on a tie cell, and gate outputs stay open. Each spare
+there. Gate and diode inputs are tied low, flop data inputs low and flop
+resets high, at most eight inputs on a tie cell, and gate outputs stay open. Each spare
 flop joins the scan chain of its clock domain after its nearest chain flop,
 so the tree builder hangs it on a leaf of its region and it shifts with the
 chain. Spare gates, ties and their nets are ``dont_touch``, so repair neither

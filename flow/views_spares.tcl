@@ -16,7 +16,7 @@ proc spare_state {inst} {
         set net [$iterm getNet]
         if {$pin in {CLK SCD SCE}} continue
         if {[$inst getFirstOutput] eq "NULL"} {
-            return [expr {$net eq "NULL" ? "free" : "used"}]
+            return [expr {$net eq "NULL" || [string match spare_*_tie* [$net getName]] ? "free" : "used"}]
         }
         if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tie* [$net getName]])} {
             return used
