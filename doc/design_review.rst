@@ -13,6 +13,8 @@ not been made yet.
 Findings S1 to S3 came later, from a second reading of the plan and the
 requirements, when the design was already placed and routed. Each was
 turned into a directed test and run on the design as it then stood.
+Findings F1 to F4 came from reading release 1.0 and a rebuild of it from an
+empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +194,11 @@ turned into a directed test and run on the design as it then stood.
        ``frame_start``, beside ``config_cdc`` and in the front-end band,
        within 0.011 ns of the register mean, a 4-flop leaf in the control
        register, and two leaves without sinks around the forward ACS, where
-       every register is gated. The ECO's own sign-off run with its frozen
-       clock tree (planned).
+       every register is gated. In release 1.0 the revision's sign-off
+       passed with its clock tree frozen, its 18 new flops named as new
+       sinks. In release 1.1 the revision's flops are spare flops, clock
+       sinks from the base's tree on, and its sign-off freezes the clock
+       tree with no exception (run record Release 1.1).
    * - S1
      - An APB write raises the request, the core's synchronizer passes it,
        and ``apb_rst_n`` falls just before the core captures the bus. If
@@ -229,9 +234,11 @@ turned into a directed test and run on the design as it then stood.
        and filter to one named boundary, the write of window position 0
        into the forward ring copy (Leie-DEMOD Design Plan, section
        Provisions for the functional ECO). A clock leaf is reserved in the front-end band for the mark flops.
-     - Not built in the base revision. The ECO's directed test is in the
-       test plan (Leie-DEMOD Verification, section Planned for the ECO
-       revision).
+     - Not built in the base revision. The revision's directed cases
+       (eco_marks, eco_slow, eco_fast and the others of the Testbench
+       document, section Window-start revision) pass on the patched RTL and
+       fail on the base RTL, in the revision's sign-off bench of the run of
+       record and in CI (``make eco-function``).
    * - S3
      - After an APB reset alone, software restores one register. A crossing
        that sends the whole configuration on every write then puts the APB
@@ -258,8 +265,9 @@ turned into a directed test and run on the design as it then stood.
        0.40 mA on a routed layout of the frozen netlist). Slew and skew are
        judged at the leaves by sign-off (Design Plan, section Clock tree).
      - ``scripts/trunk_current.tcl`` on the final layout, in ``make
-       signoff-base``. It has run on a routed scratch layout of the frozen
-       netlist only; this pass's layout has not reached it yet.
+       signoff-base``. On the run of record of release 1.0 it read 42
+       trunks, the highest at 0.077 mA against 0.40 mA, and passed (run
+       record Release 1.1 gives the present layout's figure).
    * - C2
      - No wire crosses a macro strip north to south, but the tree builder
        and the estimates before global routing draw clock nets straight
@@ -318,11 +326,12 @@ turned into a directed test and run on the design as it then stood.
        sign-off's capacitance scale of each corner, legalizes with every
        cell free, and hangs the port and ECO leaves again on extracted
        arrivals (Implementation Flow, section Routed ECO).
-     - Run record Routed ECO repaired on the global route: the floorplan
-       check passes on the ECO's global route, but the new global route
-       and its incremental repair routes still detour the forward
-       channel's nets (-3.896 ns on the estimates), so no layout was made
-       and the finding stays open.
+     - Run record Routed ECO repaired on the global route showed the
+       detours (-3.896 ns on the estimates). With the tree built on the
+       Metal5 clock estimate the routed ECO of release 1.0 closed: sign-off
+       read setup +0.181 ns and every slew and pin limit met, and the
+       floorplan check passed on the final layout (run record Clock tree on
+       the Metal5 clock estimate). The finding is closed.
    * - E1
      - The window-start revision had to settle where requests meet: a mark
        off a window's first step, two marks in a window, a mark in a gap or
@@ -334,5 +343,6 @@ turned into a directed test and run on the design as it then stood.
        Arithmetic Specification.
      - The model's tests of the revision and the seven eco cases of the
        revision's testbench, which pass on the patched RTL and fail on the
-       base RTL (Testbench, section Window-start revision). The database
-       ECO and its sign-off are not made yet.
+       base RTL (Testbench, section Window-start revision). The revision's
+       database ECO passed sign-off in release 1.0 as a placement ECO and
+       in release 1.1 as a metal-only ECO (run record Release 1.1).

@@ -391,6 +391,8 @@ The script edits that follow each end on a leaf of our own or a moved pin:
   the forward ACS, and a leaf of the control register on its own
   ``apb_clk`` write gate. A leaf that finds no free ungated flop within
   150 um is built without sinks, ready for the ECO's flops.
+- A clock pin over the slew target, or beyond a strip from its driver, gets
+  a stronger driver or a leaf buffer of its own (see below).
 
 A pin moves up its branch, one buffer at a time, while the input of the
 buffer that drives it lies nearer the target arrival at the slow corner. A
@@ -418,6 +420,39 @@ charge of it, on the Metal5 values that the estimates give clock nets),
 the load later than the detour does, the load is fed through a ``buf_16``
 beside the strip's end, so that the estimates see the real length of the
 wire and the buffer drives its second half.
+
+The last edit checks the slew at every clock pin of a register, gate or
+SRAM at the slow corner. The Metal5 estimate is too light for that. It
+gives a clock wire less than half the capacitance that the routed net has,
+and it cannot see a detour. On release 1.0 it read the worst
+clock pins at 0.05 to 0.13 ns where the routed layout gave 0.17 to
+0.24 ns. Three faults lay behind those pins:
+
+- The gate ``u_metric_ring.u_step_gate.u_icg_copy_11`` had moved up onto
+  ``clknet_corner_3``. Its ``buf_16`` sat at the west end of S3 and drove
+  1,120 um of routed wire to the gate and one buffer on the strip's north
+  side, 820 um further east.
+- The gate ``g_group[3].u_group_gate.u_icg_copy_1`` had moved up onto
+  ``clknet_3_6_0_clk_root``, whose ``buf_16`` drove seven loads over
+  900 um of wire, the gate 630 um west of it at the far end.
+- Two ``transition`` registers of the LLR unit sat south of S2 with their
+  leaf buffer north of it. Their detour of 240 um was under the 300 um that
+  counts as a crossing, and the router took 1,050 um of wire to them.
+
+For the check, clock nets are estimated on the mean of the platform's
+Metal3 and Metal4 values, scaled by corner as the signal estimates are. On
+these values every clock pin of that tree read at 0.12 ns or less was
+routed at 0.132 ns or less, so the target is 0.12 ns
+(``CLOCK_SLEW_TARGET``). A pin whose route must go round a strip counts as
+over the target whatever its estimate. A buffer that drives such a pin is
+sized up one step within ``sg13g2_buf_4`` to ``sg13g2_buf_16``. Where it is
+already a ``buf_16``, or is a clock gate, the pins over the target move to
+a ``buf_8`` of their own (``clkbuf_slew_*``), placed at their middle, or
+beside the strip's end for pins beyond a strip. The check repeats on the
+new nets, and the clock nets are estimated on Metal5 again afterwards.
+Buffer inputs are not checked. Note that a moved pin arrives later, by
+0.12 to 0.22 ns at the slow corner at global route, and hold repair sees
+that skew.
 
 The SRAM lead comes from the macros' slow Liberty tables. A read takes about
 5.3 ns from the clock (5.27 to 5.35 ns at 0.03 to 0.19 ns of clock slew and
