@@ -69,8 +69,10 @@ lassign [compare_netlists] changed added
 puts "netlists: [llength $changed] changed endpoints, [llength $added] new registers"
 
 # Spare of a master nearest a place
-# A buffer or delay cell may take a stronger master of its kind.
+# A buffer, delay cell or flop may take a stronger master of its kind, since
+# repair sizes some spare flops up.
 set SPARE_SUBSTITUTES {
+    sg13g2_sdfrbpq_1 {sg13g2_sdfrbpq_2}
     sg13g2_buf_1 {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
     sg13g2_buf_2 {sg13g2_buf_4 sg13g2_buf_8}
     sg13g2_buf_4 {sg13g2_buf_8}

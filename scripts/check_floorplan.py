@@ -334,7 +334,7 @@ def check_spares(db, block, config, spares):
           f"reach from the pool's middle to the farthest metric flop of its group")
     print(f"      {'pool':<14} {'kit':<8} {'flops':>5} {'gates':>5} {'delay':>5} {'buffers':>7} {'diodes':>6} "
           f"{'ties':>5} {'to target':>9} {'reach':>6}")
-    incomplete, loose, far, short = [], [], [], []
+    incomplete, loose, far, short, resized = [], [], [], [], []
     by_master, by_region, kit_total = {}, {}, {}
     worst_target, worst_reach, metric_flops = (0.0, ""), (0.0, ""), 0
     for name, kit_name, region, target, reason, group in pools:
@@ -354,6 +354,12 @@ def check_spares(db, block, config, spares):
                 if master != tie_masters[tie]:
                     problems.append(f"{inst.getName()} is a {master}")
             else:
+                # Repair may size a spare flop up, which leaves it the kit's flop
+                if inst.getMaster().isSequential():
+                    family = re.sub(r"_\d+$", "_1", master)
+                    if family != master and family in spares["KIT"].get(kit_name, {}):
+                        resized.append(f"{inst.getName()} {master}")
+                        master = family
                 masters[master] = masters.get(master, 0) + 1
             if inst.getPlacementStatus() != "FIRM":
                 loose.append(f"{inst.getName()} {inst.getPlacementStatus()}")
@@ -420,6 +426,8 @@ def check_spares(db, block, config, spares):
           + (f", incomplete {incomplete[:6]}" if incomplete else "")
           + (f", {len(strays)} spare cells in no pool ({strays[0]} ...)" if strays else ""))
     check("spare cells fixed", not loose, f"{total - len(loose)} of {total} FIRM" + (f", first {loose[0]}" if loose else ""))
+    if resized:
+        print(f"NOTE  spare flops sized up         {len(resized)}: {', '.join(resized[:6])}{' ...' if len(resized) > 6 else ''}")
     check("spare pools at target", not far and worst_target[1] != "",
           f"worst {worst_target[0]:.1f} um ({worst_target[1]}), limit {SPARE_TARGET_DISTANCE:.0f} um"
           + (f", beyond it {far}" if far else ""))
