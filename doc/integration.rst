@@ -350,9 +350,44 @@ Registers, and the sampling of ``frame_start`` in its section Frame marks
 and window start.
 
 The ECO changes no pin, macro or power strap, so the outline, the pinout and
-the keep-out stay the same. Its flops hang on clock tree leaves that the base
-revision already holds. Both revisions are delivered with all the views
+the keep-out stay the same. From release 1.1 on it is a metal-only change:
+the base carries spare cells, and the revision connects some of them and
+changes no cell, place or fill of the base and no ``TopMetal1`` shape. Its
+flops are spare flops that sit on the base's clock tree leaves and scan
+chains from the start. Both revisions are delivered with all the views
 above, each built from its own final database.
+
+Spare cells
+-----------
+
+The base holds 715 spare cells in 52 pools, fixed in place, their inputs
+tied and their outputs open. The pools stand beside the places where the
+window-start revision lands, along the forward ACS, and in twelve clusters
+over the west band and the channels (Design Plan, section Spare cells):
+
+================== ===== ===== ======= ======= ======= ====== ========
+Region             Pools Flops Gates   Delay   Buffers Diodes Ties
+================== ===== ===== ======= ======= ======= ====== ========
+revision's places  8     24    118     15      11      8      55
+forward ACS        32    0     192     0       0       0      64
+clusters           12    12    96      24      24      24     48
+total              52    36    406     39      35      32     167
+================== ===== ===== ======= ======= ======= ====== ========
+
+The gates are ``nand2``, ``inv``, ``nor2``, ``a21oi``, ``o21ai``, ``mux2``
+and ``a22oi`` of drive 1, the delay cells ``dlygate4sd3_1``, the buffers
+``buf_2``, ``buf_4`` and ``buf_8``, and the flops ``sdfrbpq_1`` (repair sized
+a few to ``sdfrbpq_2``). Four flops are clocked from ``apb_clk`` gates (the
+``CTRL`` write gate and the held-bus gate), the others from ``clk``.
+
+Each view set holds ``leie_demod_spares.txt``, the list of every spare with
+its master, pool, place and state (free or used), written by
+``flow/views_spares.tcl`` from that revision's layout. A later metal fix is
+made like the window-start revision (``flow/eco_metal.tcl``): synthesize the
+patched RTL onto the spares' masters, let each new flop take a free spare
+flop of its clock and each gate the nearest free spare of its master, tie
+the inputs of dead cells to a tie cell with room, and route only the
+changed nets. Only the metal masks then change.
 
 Status of the views
 -------------------

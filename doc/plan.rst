@@ -723,21 +723,21 @@ nor2, mux2 and a few nand3, nand4, nor3, nor4, nand3b and nor2b), 7 delay
 cells and 7 buffers for hold and slew, and 12 antenna diodes. The spares
 hold only seven gate kinds, so the three- and four-input gates of that list
 become two or three cells each, and the revision needs about 110 gates. The
-plan provides three times that, so the revision leaves room for a second fix
-of about its own size. A metal-only change can add no tie cell, hold or
+plan provides nearly four times that, most of it at the forward ACS, so the
+revision leaves room for a second fix of about its own size. A metal-only change can add no tie cell, hold or
 repair buffer or antenna diode, so the mix carries those too.
 
 ============================ ===== =============================================
 Spare                        Count Use
 ============================ ===== =============================================
 ``sg13g2_sdfrbpq_1``         36    flops, 4 of them on ``apb_clk`` gates
-two- to three-input gates    326   nand2 82, inv 66, nor2 41, a21oi 41, o21ai
-                                   41, mux2 38, a22oi 17
+two- to three-input gates    406   nand2 82, inv 82, nor2 57, a21oi 57, o21ai
+                                   57, mux2 54, a22oi 17
 ``sg13g2_dlygate4sd3_1``     39    hold
 ``sg13g2_buf_2/4/8``         35    slew and long wires (8, 15, 12)
 ``sg13g2_antennanp``         32    antennas on new routes
-``sg13g2_tielo/tiehi``       135   tie the spares' inputs (115, 20)
-total                        603
+``sg13g2_tielo/tiehi``       167   tie the spares' inputs (147, 20)
+total                        715
 ============================ ===== =============================================
 
 Each pool stands beside a place where the revision lands. Its place is the
@@ -755,7 +755,7 @@ Pool              Kit     Flops Gates Placed at the middle of
 ``config_core``   small   2     9     ``cfg_valid``, ``cfg_load``, ``config_take``
 ``control``       apb     2     10    ``reg_phase_loop`` (``CTRL`` write gate)
 ``held_bus``      apb     2     10    ``held_config`` (held-bus gate)
-``acs_fwd_0-15``  acs     0     7     three metric flops of the forward ACS each
+``acs_fwd_0-31``  acs     0     6     one or two metric flops of the forward ACS
 12 clusters       general 1     8     west band and channels C1 to C3
 ================= ======= ===== ===== ============================================
 
@@ -776,9 +776,11 @@ o21ai about 10 ns/pF, and a signal wire carries 0.17 fF/um, so the detour
 costs about 2.5 ps for each um of distance between flop and spare. We keep
 half of the loop's 0.18 ns of slack at sign-off (release 1.0) for the
 revision's gates, which leaves 0.1 ns for the detour, or 40 um
-(``SPARE_ACS_REACH``). A pool of seven gates at the middle of every three
-metric flops, cut by place, keeps each flop within that distance, and the
-floorplan check holds every metric flop to it.
+(``SPARE_ACS_REACH``). A pool of six gates at the middle of every two metric
+flops, cut by place, keeps each flop within that distance (34 um at worst on
+the placed base), and the floorplan check holds every metric flop to it.
+Groups of three left six flops 41 to 55 um from their pool. The ACS pools
+take one row each, to cut into the loop's placement as little as possible.
 
 The pools are inserted by ``flow/spares.tcl`` in the placement stage, after
 the ACS clusters are drawn and before legalization, repair and the tree.
