@@ -32,14 +32,19 @@ proc repair_setup {parasitics {margin 0.0}} {
         estimate_parasitics $parasitics
     }
     repair_timing -setup -setup_margin $margin
-    if {$routed} {
-        global_route -start_incremental
-    }
-    set removed [remove_rebuffer_chains]
-    if {$routed} {
-        global_route -end_incremental
-    }
-    if {$removed} {
+
+    # The second repair can string a new chain (33 cells on a matched-filter
+    # path of the tree stage of commit f35cf53), so chains are taken out
+    # again until none is left, three rounds at most
+    for {set round 0} {$round < 3} {incr round} {
+        if {$routed} {
+            global_route -start_incremental
+        }
+        set removed [remove_rebuffer_chains]
+        if {$routed} {
+            global_route -end_incremental
+        }
+        if {!$removed} break
         if {!$spef} {
             estimate_parasitics $parasitics
         }
