@@ -310,42 +310,88 @@ for {set round 0} {$round < 30} {incr round} {
 }
 
 # New cells onto spares
-# Pairs of a new cell and a free spare of its master are taken nearest
+# Pairs of a new cell and a free spare that can take it are taken nearest
 # first, so that no cell takes the spare that a nearer one needs. The spare
-# takes the cell's connections, and the cell goes.
+# takes the cell's connections, and the cell goes. A gate may also stand in
+# for another with one input tied, at a cost of SPARE_EQUIVALENT_COST um, so
+# that a pool that has run out of one kind still serves the gates beside
+# it: on the first routed revision a metric bit of the forward ACS took a
+# nand2 from a cluster 300 um away and missed setup by 1.47 ns.
+set SPARE_EQUIVALENT_COST 10
+set SPARE_EQUIVALENTS {
+    sg13g2_nand2_1 {
+        sg13g2_a21oi_1 {A A1 B A2 Y Y} {B1 0}
+        sg13g2_o21ai_1 {A A1 B B1 Y Y} {A2 0}
+    }
+    sg13g2_inv_1 {
+        sg13g2_nor2_1 {A A Y Y} {B 0}
+        sg13g2_nand2_1 {A A Y Y} {B 1}
+    }
+    sg13g2_nor2_1 {
+        sg13g2_o21ai_1 {A A1 B A2 Y Y} {B1 1}
+        sg13g2_a21oi_1 {A A2 B B1 Y Y} {A1 1}
+    }
+}
+
+# Ways a spare master takes a cell's master: {pin map, tied pins, cost}
+proc spare_ways {master} {
+    set ways [dict create $master [list {} {} 0]]
+    if {[dict exists $::SPARE_SUBSTITUTES $master]} {
+        foreach other [dict get $::SPARE_SUBSTITUTES $master] {
+            dict set ways $other [list {} {} 0]
+        }
+    }
+    if {[dict exists $::SPARE_EQUIVALENTS $master]} {
+        foreach {other pins tied} [dict get $::SPARE_EQUIVALENTS $master] {
+            dict set ways $other [list $pins $tied $::SPARE_EQUIVALENT_COST]
+        }
+    }
+    return $ways
+}
+
 proc realize_on_spares {cells places} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set pairs {}
     foreach inst $cells {
-        set master [[$inst getMaster] getName]
-        set masters [list $master]
-        if {[dict exists $::SPARE_SUBSTITUTES $master]} {
-            lappend masters {*}[dict get $::SPARE_SUBSTITUTES $master]
-        }
+        set ways [spare_ways [[$inst getMaster] getName]]
         lassign [dict get $places $inst] x y
         foreach spare $::spare_cells {
-            if {![dict exists $::spare_free [$spare getName]] || [[$spare getMaster] getName] ni $masters} continue
+            set spare_master [[$spare getMaster] getName]
+            if {![dict exists $::spare_free [$spare getName]] || ![dict exists $ways $spare_master]} continue
             lassign [location $spare] sx sy
-            lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y)}] $inst $spare]
+            set cost [expr {abs($sx - $x) + abs($sy - $y) + [lindex [dict get $ways $spare_master] 2] * $dbu}]
+            lappend pairs [list $cost $inst $spare]
         }
     }
     set done [dict create]
     set table {}
     foreach pair [lsort -integer -index 0 $pairs] {
-        lassign $pair distance inst spare
+        lassign $pair cost inst spare
         if {[dict exists $done $inst] || ![dict exists $::spare_free [$spare getName]]} continue
         dict unset ::spare_free [$spare getName]
         dict set done $inst 1
+        lassign [dict get [spare_ways [[$inst getMaster] getName]] [[$spare getMaster] getName]] pins tied
         foreach iterm [$inst getITerms] {
             if {[$iterm getSigType] in {POWER GROUND}} continue
             set net [$iterm getNet]
-            set target [$spare findITerm [[$iterm getMTerm] getName]]
+            set pin [[$iterm getMTerm] getName]
+            set target [$spare findITerm [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : $pin}]]
             $target disconnect
             if {$net ne "NULL"} {
                 $iterm disconnect
                 $target connect $net
             }
         }
-        lappend table [list [$spare getName] [[$inst getMaster] getName] [[$spare getMaster] getName] [expr {$distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+        # A pin tied low stays on its spare tie net
+        dict for {pin value} $tied {
+            if {$value} {
+                set target [$spare findITerm $pin]
+                $target disconnect
+                $target connect [tie_net 1 [location $spare]]
+            }
+        }
+        lappend table [list [$spare getName] [[$inst getMaster] getName] [[$spare getMaster] getName] [expr {$cost / double($dbu)}]]
         set ::eco_added [lsearch -all -inline -not -exact $::eco_added $inst]
         odb::dbInst_destroy $inst
     }

@@ -109,6 +109,10 @@ proc read_functions {liberty} {
                 set arguments [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
                 set expression [string map {* & + | ! ~} $function]
                 set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $expression {$&}]
+                # A tie's constant 1 is a word of ones. Read as the number 1
+                # it was a word with one bit set, which matched no spare
+                # input tied high.
+                set expression [regsub -all {\m1\M} $expression {(-1)}]
                 dict set ::cell_arguments $name $pin $arguments
                 dict set ::cell_lambdas $name $pin [list $arguments [list expr "($expression) & \$::sim_mask"]]
             }
