@@ -349,7 +349,7 @@ proc spare_ways {master} {
     return $ways
 }
 
-proc realize_on_spares {cells places} {
+proc realize_on_spares {cells places {order {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set pairs {}
@@ -366,7 +366,21 @@ proc realize_on_spares {cells places} {
     }
     set done [dict create]
     set table {}
-    foreach pair [lsort -integer -index 0 $pairs] {
+    set pairs [lsort -integer -index 0 $pairs]
+    if {[llength $order]} {
+        # Most critical cell first, each to its cheapest free spare
+        set by_cell [dict create]
+        foreach pair $pairs {
+            dict lappend by_cell [lindex $pair 1] $pair
+        }
+        set pairs {}
+        foreach inst $order {
+            if {[dict exists $by_cell $inst]} {
+                lappend pairs {*}[dict get $by_cell $inst]
+            }
+        }
+    }
+    foreach pair $pairs {
         lassign $pair cost inst spare
         if {[dict exists $done $inst] || ![dict exists $::spare_free [$spare getName]]} continue
         dict unset ::spare_free [$spare getName]
@@ -406,7 +420,35 @@ proc realize_on_spares {cells places} {
     }
     return $table
 }
-set spare_table [realize_on_spares $::eco_added $::eco_places]
+# Criticality of the new gates
+# Placed for a moment at the places they ask for, the gates are ranked by
+# the setup slack at their outputs, and the most critical take their spares
+# first. Taken nearest pair first, the forward ACS metric bits' gates lost
+# the nearby nand2s to the window-flag logic and ran through three a21oi
+# stand-ins (-0.56 ns on the revision of the routed base of commit f35cf53).
+foreach inst $::eco_added {
+    lassign [dict get $::eco_places $inst] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+global_connect
+estimate_parasitics -placement
+set ranked {}
+foreach inst $::eco_added {
+    set output [$inst getFirstOutput]
+    set slack 1e9
+    if {$output ne "NULL"} {
+        set value [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+        if {$value ne "" && $value ne "INF"} {
+            set slack $value
+        }
+    }
+    lappend ranked [list $slack $inst]
+}
+set order [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+puts "new gates by slack: worst [lindex [lsort -real -index 0 $ranked] 0 0] ns"
+set spare_table [realize_on_spares $::eco_added $::eco_places $order]
 global_connect
 
 # Timing on the spares
