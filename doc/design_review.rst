@@ -197,8 +197,9 @@ empty build folder.
        every register is gated. In release 1.0 the revision's sign-off
        passed with its clock tree frozen, its 18 new flops named as new
        sinks. In release 1.1 the revision's flops are spare flops, clock
-       sinks from the base's tree on, and its sign-off freezes the clock
-       tree with no exception (run record Release 1.1).
+       sinks from the base's tree on, and its configuration freezes the
+       clock tree with no exception. It did not reach sign-off in release
+       1.1 (run record Release 1.1).
    * - S1
      - An APB write raises the request, the core's synchronizer passes it,
        and ``apb_rst_n`` falls just before the core captures the bus. If
@@ -344,5 +345,61 @@ empty build folder.
      - The model's tests of the revision and the seven eco cases of the
        revision's testbench, which pass on the patched RTL and fail on the
        base RTL (Testbench, section Window-start revision). The revision's
-       database ECO passed sign-off in release 1.0 as a placement ECO and
-       in release 1.1 as a metal-only ECO (run record Release 1.1).
+       database ECO passed sign-off in release 1.0 as a placement ECO. In
+       release 1.1 the metal-only revision is not signed off (run record
+       Release 1.1, and the pending list).
+   * - F1
+     - The run of record of release 1.0 reused stages from another clone.
+       A rebuild from an empty build folder repeated synthesis, placement,
+       the tree and global route in their figures, but detailed route read
+       -0.186 ns against -0.175 ns and sign-off +0.168 ns against
+       +0.181 ns.
+     - medium
+     - The tree stage sorted port registers, emptied clock nets and chain
+       ends by their database handles, whose text holds an address, so it
+       built other port leaves from the same placement. They are ordered by
+       name now, and every stage's digest holds the kit views, the
+       platform's RC and extraction files, the port-budget procedures and
+       the tool versions.
+     - Run record Release 1.1, section Why the rebuild of release 1.0
+       routed differently: every other stage repeated byte for byte from
+       the record's input, and the tree did not. The run of record of
+       release 1.1 is one ``make signoff`` from an empty build folder.
+   * - F2
+     - Two LLR flops' clock pins reached 0.174 ns of slew at the slow
+       corner, and two clock gates 0.196 and 0.239 ns, above the tree's
+       own target of 0.15 ns. Sign-off judges clock slew at the typical
+       corner, where they passed.
+     - low
+     - The tree stage checks every clock pin at the slow corner on
+       routed-like wire values and gives a pin over 0.12 ns, or beyond a
+       strip, a stronger driver or a leaf buffer of its own
+       (Implementation Flow, section Clock tree).
+     - Run record Release 1.1: the worst flop clock pin on the final
+       layout reads 0.139 ns at the slow corner, none over 0.15 ns.
+   * - F3
+     - The customer's confirmation of the window start can come after the
+       base masks. A revision that adds cells then needs new base masks.
+     - high
+     - The base carries 715 spare cells in 52 pools beside the revision's
+       places, along the forward ACS and over the channels, and the
+       revision is made on them in metal alone (Design Plan, sections
+       Spare cells and Metal-only revision).
+     - The floorplan check's spare section on both final layouts, the
+       scan shift through the spare flops, ``scripts/eco_count.py
+       --metal-only``, and the revision's sign-off with ports, base layers,
+       placement, pins, pin order, outline, clock tree and ``TopMetal1``
+       frozen. The base passed sign-off with the spares. The revision
+       stayed metal-only but is open (setup, one antenna net; run record
+       Release 1.1).
+   * - F4
+     - The revision's gate at each changed metric bit of the forward ACS
+       sits on the block's worst loop. A spare far from its flop adds
+       about 2.5 ps for each um.
+     - medium
+     - A pool of six gates at the middle of every two metric flops keeps
+       each flop within 40 um of a spare, half of the loop's slack at
+       release 1.0's sign-off (Design Plan, section Spare cells).
+     - The floorplan check's ACS reach (34.2 um at worst on the placed
+       base). The revision still missed setup by 0.514 ns at best, because
+       the pools hold too few nand2 and inverters (run record Release 1.1).

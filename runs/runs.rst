@@ -94,6 +94,24 @@ c3ed752, grt                    global route     -2.652   -221.932  -0.048      
 06e6544, final                  final            -0.007   -0.007    +0.015        0        0         n/a             ECO leaf masters, same routed database
 2d71d77, make signoff           sign-off         +0.181   0         +0.063        0        0         729,284         run of record, both revisions SIGNOFF PASS
 2d71d77, release                sign-off         +0.181   0         +0.063        0        0         729,284         --release, both revisions SIGNOFF PASS, release 1.0
+spares, 3-row ACS pools         placement        -0.214   -5.969    not run       n/a      not run   n/a             4ae771a to cc2ca5b, forward loop -0.085 ns
+spares, one ACS pool            placement        -0.255   -5.353    not run       n/a      not run   n/a             scratch, forward loop -0.001 ns
+spares, 1-row pools             placement        -0.265   -7.697    not run       n/a      not run   n/a             scratch, forward loop +0.037 ns
+spares, plan of d6a95e6         placement        -0.264   -7.175    not run       n/a      not run   n/a             715 spares, forward loop -0.087 ns
+f35cf53, tree                   clock tree       -0.773   -33.740   +0.041        n/a      not run   n/a             slew check, one chain removal
+f35cf53, grt                    global route     -0.964   -52.477   +0.041        0        not run   n/a             33-cell rebuffer chain, matched filter
+f35cf53, routed                 detailed route   -1.136   -10.653   -0.132        n/a      0         n/a             extracted, before the routed ECO
+f35cf53, final                  final            -0.173   -0.657    +0.030        0        0         n/a             routed ECO
+d096d46, tree                   clock tree       -0.647   -25.494   +0.041        n/a      not run   n/a             chains removed until none, scratch
+d096d46, grt                    global route     -0.475   -40.727   +0.026        0        not run   n/a             scratch; 1.0: -0.450, -37.142
+f35cf53 revision, first         final            -1.468   -6.912    +0.030        0        0         n/a             metal-only, nearest pairs first
+f35cf53 revision, stand-ins     final            -0.558   -2.185    +0.030        0        0         n/a             stand-in gates, c72b80a
+a480fe5 revision, by slack      final            -0.514   -2.416    +0.030        0        0         n/a             critical gates first, f35cf53 base
+rel 1.1 record, tree            clock tree       -0.647   -25.494   +0.041        n/a      not run   n/a             empty build folder, same as scratch
+rel 1.1 record, grt             global route     -0.475   -40.727   +0.026        0        not run   n/a             byte-identical to the scratch run
+rel 1.1 record, routed          detailed route   -0.233   -3.222    -0.107        n/a      0         n/a             extracted, before the routed ECO
+rel 1.1 record, final           final            -0.069   -0.132    +0.038        0        0         n/a             routed ECO
+rel 1.1 record, sign-off        sign-off         +0.141   0         +0.068        0        0         740,157         base SIGNOFF PASS; revision stopped
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports

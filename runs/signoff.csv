@@ -2,19 +2,19 @@ name,figure,value
 leie_demod,bench_steady_end_ns,29482.2
 leie_demod,bench_steady_start_ns,2928.2
 leie_demod,bench_symbols_per_clock,2
-leie_demod,cell_area_um2,729284
+leie_demod,cell_area_um2,740157
 leie_demod,core_area_um2,2.36675e+06
 leie_demod,die_area_um2,2.44816e+06
 leie_demod,excepted_endpoints,1602
 leie_demod,exceptions,16
-leie_demod,hold_slack_ns,0.0632
+leie_demod,hold_slack_ns,0.068361
 leie_demod,max_delays_ns,7.142
 leie_demod,period_ns,7.142
-leie_demod,power_mw,121.97
-leie_demod,setup_slack_ns,0.181079
+leie_demod,power_mw,123.617
+leie_demod,setup_slack_ns,0.141344
 leie_demod,synth_cells,41000
-leie_demod,timed_endpoints,14908
-leie_demod,wire_length_um,2.85508e+06
+leie_demod,timed_endpoints,14978
+leie_demod,wire_length_um,2.89926e+06
 leie_demod_eco,bench_steady_end_ns,29482.2
 leie_demod_eco,bench_steady_start_ns,2928.2
 leie_demod_eco,bench_symbols_per_clock,2

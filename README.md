@@ -13,90 +13,65 @@ LLR reorder buffer).
 
 ![Routed design](runs/leie_demod_route.png)
 
-*Final layout of the run of record (commit 2d71d77): the front end in the
-west band, the four macro strips with their channels, the keep-out in the
-northeast corner.*
+*Final layout of the base of release 1.1 (run of record, commit a480fe5):
+the front end in the west band, the four macro strips with their channels,
+the keep-out in the northeast corner. The base carries 715 spare cells in
+52 pools for a metal-only revision.*
+
+## Releases
+
+| Release | Commit | Run of record | Base verdict | Revision verdict | Setup (base / revision) | Hold (base / revision) | Power |
+|---|---|---|---|---|---|---|---|
+| 1.0 | 2d71d77 | `make signoff THREADS=12`, stages reused from another clone | SIGNOFF PASS | SIGNOFF PASS (placement ECO) | +0.181 / +0.163 ns | +0.063 / +0.062 ns | 121.97 mW |
+| 1.1 | a480fe5 | `make signoff THREADS=12` from an empty build folder | SIGNOFF PASS | not signed off (metal-only ECO open) | +0.141 ns / not reached | +0.068 ns / not reached | 123.62 mW |
+
+Release 1.0 stays the signed-off release of the window-start revision and
+builds from its commit. Release 1.1 signs off the base with spare cells; its
+metal-only revision is open (see Status).
 
 ## Targets
 
-Figures from the run of record, `make signoff THREADS=12` in a clean
-checkout of commit 2d71d77 (run record "Clock tree on the Metal5 clock
-estimate, and the run of record of commit 2d71d77"; its recorded figures are
-in `runs/signoff.csv`). Its build folder came from a clean clone of commit
-53a467c, where `make layout THREADS=12` made every stage from synthesis. In
-the clean clone, made at commit 06e6544, the digests of synthesis through
-detailed routing matched, and `make layout` and `make eco-window` made the
-routed ECO, the final database, the GDS and the window-start revision; the
-clone was then pulled to 2d71d77, which changes only `signoff/pending` and
-documents, before the views and `make signoff`. A whole rebuild of 2d71d77
-from an empty build folder has not been run.
+Figures from the run of record of release 1.1: `make signoff THREADS=12` in
+a clean clone from an empty build folder, started at commit d096d46; before
+the revision's stage began the checkout moved to a480fe5, which changes only
+the two files that stage reads (run record "Release 1.1"; figures in
+`runs/signoff.csv`). Every stage from synthesis to global route of this run
+is byte-identical with a second run of the same flow.
 
 | Target | Specification | Measured | Run or check | State |
 |---|---|---|---|---|
-| Throughput | 2.0 symbols per clock | 2.0 | testbench `test=workload` (`bench_symbols_per_clock`), run of record and CI | met |
-| Testbench | every run passes on RTL and netlists | every bench, gate-level and RTL item passed in both revisions | sign-off bench and gatesim, run of record | met |
-| Coverage | 90% lines and branches | 100% lines and branches in both revisions | sign-off coverage, run of record | met |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% in both revisions (one survivor, number 3, see the Testbench document) | sign-off mutants, run of record | met |
-| Equivalence | final netlist equals synthesis and RTL | passed in both revisions; the carry-save ACS, the retimed ACS and the alpha normalization proved equal to the forms they replaced | sign-off equiv and rtl, run of record; `make acs-equivalence` | met |
-| Phase loop | 11 cycles at most | 10 cycles | `make loop-cycles`, run of record | met |
-| Logic cells | about 31,000 | 36,288 at synthesis (30,562 at freeze); sign-off counts 41,000 cells with buffers and ties | synthesis `cell_count.rpt`, sign-off size | recorded |
-| Outline | 1.5:1, long side east-west, die at most 2,448,200 um2 | 1,916.16 x 1,277.64 um (2,448,163 um2), 1.500:1 | sign-off, `make check-floorplan` | met |
-| Core clock setup, slow corner | slack 0 or more | +0.181 ns (+0.163 ns in the revision) | sign-off slack, run of record | met |
-| Hold, every corner | slack 0 or more | +0.063 ns (+0.062 ns in the revision), fast corner | sign-off slack, run of record | met |
-| Port-register window | 3% of the period (0.214 ns) | sign-off's clocks check passes; the project's script: worst -0.164 ns (slow corner) | sign-off clocks and `scripts/clock_groups.tcl`, run of record | met |
-| Clock trunks | current within the LEF's density | 42 trunks, none over | `scripts/trunk_current.tcl`, run of record | met |
-| Slew, capacitance, ports | Liberty and SDC limits, a buffer at every port | every item passed in both revisions | sign-off electrical, run of record | met |
-| IR drop, DRC, LVS, antennas, routing, clocks, crossings | clean, 3% drop per rail | every item passed; IR drop 0.069% (0.83 mV) | sign-off, run of record | met |
-| Keep-out, pin edges, scan chains | as specified | floorplan check and scan shift through all eight chains passed on both final layouts | `scripts/check_floorplan.py`, `scripts/scan_shift.py`, run of record | met |
-| ECO revision | sign-off at the same targets, equivalence to its RTL, at most 150 cells added and 300 moved or resized | SIGNOFF PASS; 135 added, 0 moved or resized, 13 removed; frozen items and equivalence pass | `make signoff`, run of record; `scripts/eco_count.py` | met |
-| Hand-off views | GDS, LEF, Liberty and SPEF per corner, netlist, SDC by mode, both revisions | made and checked for both revisions | `make views-base`, `make views-eco`, in the checkout of the run of record | met |
-| Power (workload) | recorded | 121.97 mW (122.13 mW in the revision) | sign-off power, run of record | recorded |
-| Cell area | recorded | 729,284 um2 (731,337 um2 in the revision) | sign-off, run of record | recorded |
-| Release 1.0 | both revisions pass the release bars | SIGNOFF PASS for both with `--release`, every figure as in the run of record | `signoff run --release`, commit 2d71d77 | met |
+| Throughput | 2.0 symbols per clock | 2.0 | testbench `test=workload`, run of record and CI | met |
+| Testbench, coverage, mutants, equivalence | as in release 1.0 | every item passed in the base | sign-off, run of record | met |
+| Core clock setup, slow corner | slack 0 or more | +0.141 ns (release 1.0: +0.181 ns) | sign-off slack, run of record | met |
+| Hold, every corner | slack 0 or more | +0.068 ns, fast corner | sign-off slack, run of record | met |
+| Clock-pin slew at the slow corner | tree target 0.15 ns | worst flop pin 0.139 ns (release 1.0: 0.174 ns) | `scripts/clock_groups.tcl`, run of record | met |
+| Port-register window | 3% of the period (0.214 ns) | sign-off's clocks check passes; own script: `clkbuf_eco_acs_west` +0.236 ns, `llr_valid_reg` +0.226 ns | sign-off, `scripts/clock_groups.tcl` | own check failed |
+| IR drop, DRC, LVS, antennas, routing, electrical | clean, 3% drop | every item passed; IR 0.075% | sign-off, run of record | met |
+| Spare cells | pools beside every change, ACS pools within 40 um | 715 cells in 52 pools, ACS reach 34.2 um; floorplan check and scan shift through all eight chains pass | `scripts/check_floorplan.py`, `scripts/scan_shift.py` | met |
+| Cost of the spares | recorded | -0.040 ns setup, +10,873 um2 (1.5%), +1.65 mW against release 1.0 | sign-off, run of record | recorded |
+| Metal-only revision | sign-off at the base's targets, nothing added, moved or resized | 0 added, moved, resized or removed, 138 spares used; setup -0.514 ns at best (flow's extraction, development base); one new antenna net in the run of record | `scripts/eco_count.py --metal-only`, run record | open |
+| Hand-off views | both revisions | base built and checked (manifest names a480fe5); revision not built | `make views-base` | open for the revision |
 
 ## Status
 
-The run of record ended
-
     SIGNOFF PASS leie_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS leie_demod_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-and every one of the project's own checks passed in it (loop cycles, reset
-X, the three equivalence proofs, scan shift, floorplan, port-register
-window, trunk current, and the revision's scan shift, floorplan and cell
-count). The release run, `signoff run --release` on each configuration in
-the same checkout (with the run of record's `runs/signoff.csv`, as committed
-in 66b1c9e), ended
+Closed: the base of release 1.1 with spare cells is signed off; the rebuild
+difference of release 1.0 is explained and fixed (the tree stage sorted
+database handles, so it built other port leaves from the same placement);
+the slow-corner clock-pin slew holds the tree's target; the design review
+rows are brought to their state.
 
-    SIGNOFF PASS leie_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS leie_demod_eco: 31 passed; not applicable: rebuilt, levels, faults
-
-so release 1.0 is the design and flow of commit 2d71d77; the later commits
-add only records and documents.
-
-Closed: every sign-off item of both revisions, release 1.0, and the
-project's own checks. `signoff/pending` is empty.
-
-Open: nothing of the sign-off. A whole rebuild of commit 2d71d77 from an empty build
-folder has not been run (see Targets). Listed weaknesses: mutant survivor 3
-changes a half sum that no branch metric reads (Testbench document); the
-flow's own final report lists a repair buffer with nine loads, three antenna
-diodes among them, which sign-off counts as capacitance and not as fanout;
-two flop clock pins in the LLR unit reach 0.174 ns
-of slew at the slow corner (sign-off's limit of 150 ps is at the typical
-corner, where they pass); the acquisition ACS's early useful-skew leaf
-cannot reach its target behind its clock gate.
-
-What closed setup: the tree stage now estimates clock nets on Metal5's
-layer values, where the clock is routed, for the tree builder, its leaf
-edits and its repair (commit 53a467c). Before, the tree was balanced on the
-platform's clock wire values and kept about 1.1 ns of skew inside the
-forward trellis once routed; global route went from -1.193 ns to -0.450 ns
-and sign-off from -0.562 ns to +0.181 ns on the same RTL. The routed ECO
-then gave its early port leaves weaker buffers so that the port-register
-window holds (commit 06e6544), and the window-start ECO script learnt to
-map register arrays whose words synthesis widened and to keep copies off
-base nets that a later substitution changes (commits 2bedacc and d95eebc).
+Open (in `signoff/pending`): the metal-only window-start revision. It stays
+metal-only, but missed setup on the forward ACS metric update in three
+attempts (best -0.514 ns), because each ACS pool holds one nand2 and one
+inverter where a changed metric bit takes an inverter and two nand2, and in
+the run of record its routing left one new antenna net, so no revision
+database, views or `--release` run exist for 1.1. The project's own
+`clock_groups` check fails by 12 and 22 ps on the run of record. Listed
+weaknesses carried from release 1.0: mutant survivor 3, the acquisition
+ACS's early leaf behind its gate. The metal-only revision's three attempts
+ran on a development base (commit f35cf53), not on the run of record's base.
 
 ## Tools
 
@@ -137,7 +112,7 @@ passed with an empty `HOME` in about 15 minutes on a 15-core machine.
     make views-base     # hand-off views of the base (GDS, LEF, Liberty, SPEF, netlist, SDC)
     make vectors        # regenerate the testbench vectors from the model
 
-    make eco-window     # the revision's database ECO on the routed base
+    make eco-window     # the revision's metal-only ECO on the routed base's spares
 
 `make signoff` runs both revisions, base first (`signoff-base`, then
 `signoff-eco`). The stage stamps include the thread count: the run of record
