@@ -40,7 +40,7 @@ ENVIRONMENT := $(BUILD)/environment.sha
 STAMP := python3 flow/stamp.py
 export THREADS
 
-.PHONY: all synth floorplan pdn place cts grt route eco final layout clock-groups early check-floorplan ci-flow clean FORCE ci model-test acs-equivalence eco-source eco-function signoff-base signoff-eco views-base views-eco vectors loop-cycles signoff-function scan-sim reset-x power-sources signoff
+.PHONY: verdict-test all synth floorplan pdn place cts grt route eco final layout clock-groups early check-floorplan ci-flow clean FORCE ci model-test acs-equivalence eco-source eco-function signoff-base signoff-eco views-base views-eco vectors loop-cycles signoff-function scan-sim reset-x power-sources signoff
 
 all: place
 
@@ -184,6 +184,15 @@ FORCE:
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model/tests
 
+# The state that make signoff's list gives a signoff run, on the logs of
+# tests/cases/verdict
+verdict-test:
+	@grep -v '^#' tests/cases/verdict/expected.txt | while read log status want; do \
+	    got=$$(python3 scripts/signoff_verdict.py tests/cases/verdict/$$log $$status); \
+	    if [ "$$got" = "$$want" ]; then echo "verdict $$log exit $$status: $$got"; \
+	    else echo "verdict $$log exit $$status: $$got, expected $$want"; exit 1; fi; \
+	done
+
 vectors:
 	python3 model/coefficients.py
 	python3 model/gen_vectors.py
@@ -224,8 +233,10 @@ eco-function: eco-source
 
 # Whole sign-off from a clean checkout: both revisions to GDS, the own checks
 # and the command, base first. A check or verdict that fails does not stop
-# the others; the target fails at the end if any did. The command's OPEN
-# verdict exits 0 and counts as run here; its verdict line is in the log.
+# the others. Each line of build/own_checks.txt reads pass, FAIL or, for a
+# signoff run whose verdict is SIGNOFF OPEN, OPEN (scripts/signoff_verdict.py).
+# The target exits 0 only when every line reads pass, so an OPEN verdict
+# fails it as well.
 ECO_BUILD := build/window_start
 ECO_FINAL := $(ECO_BUILD)/final/$(TOP).odb
 ECO_SIGNOFF_CONFIG := signoff/leie_demod_eco.toml
@@ -234,10 +245,14 @@ define own_check
 	@$(2) > build/own_check_$(1).log 2>&1; status=$$?; tail -3 build/own_check_$(1).log; \
 	    echo "$(1) $$( [ $$status -eq 0 ] && echo pass || echo FAIL )" >> $(OWN_CHECKS)
 endef
+define signoff_check
+	@signoff run $(2) --record > build/own_check_$(1).log 2>&1; status=$$?; tail -3 build/own_check_$(1).log; \
+	    echo "$(1) $$(python3 scripts/signoff_verdict.py build/own_check_$(1).log $$status)" >> $(OWN_CHECKS)
+endef
 
 signoff: signoff-base signoff-eco
 	@cat $(OWN_CHECKS)
-	@! grep -q FAIL $(OWN_CHECKS)
+	@! grep -qv ' pass$$' $(OWN_CHECKS)
 
 signoff-base: layout
 	@mkdir -p build && rm -f $(OWN_CHECKS)
@@ -250,14 +265,14 @@ signoff-base: layout
 	$(call own_check,floorplan,openroad -python -exit -no_splash scripts/check_floorplan.py $(FINAL))
 	$(call own_check,clock_groups,DB=$(FINAL) PARASITICS=extract SPEF=$(BUILD)/final/$(TOP).spef OUT=$(BUILD)/clock_groups openroad -exit -no_init -threads $(THREADS) scripts/clock_groups.tcl)
 	$(call own_check,trunk_current,DB=$(FINAL) SPEF=$(BUILD)/final/$(TOP).spef DESIGN_TOP=$(TOP) STAGE_DIR=build THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS) scripts/trunk_current.tcl)
-	$(call own_check,signoff_base,signoff run $(SIGNOFF_CONFIG) --record)
+	$(call signoff_check,signoff_base,$(SIGNOFF_CONFIG))
 	@cat $(OWN_CHECKS)
 
 signoff-eco: eco-window
 	$(call own_check,eco_scan_shift,python3 scripts/scan_shift.py --db $(ECO_FINAL))
 	$(call own_check,eco_floorplan,openroad -python -exit -no_splash scripts/check_floorplan.py $(ECO_FINAL))
 	$(call own_check,eco_count,openroad -python -exit -no_splash scripts/eco_count.py $(FINAL) $(ECO_FINAL) --metal-only --report $(ECO_BUILD)/eco_count.rpt)
-	$(call own_check,signoff_eco,signoff run $(ECO_SIGNOFF_CONFIG) --record)
+	$(call signoff_check,signoff_eco,$(ECO_SIGNOFF_CONFIG))
 
 # The revision's metal-only ECO on the routed base (flow/eco_metal.tcl)
 include flow/eco_window.mk
@@ -274,4 +289,4 @@ views-eco:
 	$(MAKE) views VIEWS_DB=$(ECO_FINAL) VIEWS_OUT=$(ECO_BUILD)/views
 
 # Continuous integration: the README's test command
-ci: model-test acs-equivalence loop-cycles reset-x signoff-function eco-function ci-flow scan-sim
+ci: model-test verdict-test acs-equivalence loop-cycles reset-x signoff-function eco-function ci-flow scan-sim

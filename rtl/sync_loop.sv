@@ -170,11 +170,9 @@ module sync_loop (
         end
     end
 
-    // There is no seed for t_freq, so a timing seed load clears it
+    // t_freq has no seed: a TIMING_SEED load leaves it as it is
     always_ff @(posedge loop_clk or negedge rst_n) begin
         if (!rst_n) begin
-            t_freq <= 24'sd0;
-        end else if (timing_seed_load) begin
             t_freq <= 24'sd0;
         end else if (timing_correction) begin
             t_freq <= saturate(timing_frequency_sum);
