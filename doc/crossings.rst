@@ -65,9 +65,8 @@ again.
 
 ``cfg_load`` is high in the first cycle in which the new ``cfg_*`` values
 are visible. ``cfg_valid`` rises at the edge of the first load after a core
-reset, and ``cfg_first`` is high with that load only. In the unit
-simulation a write reached ``cfg_load`` 49 to 55 ns after the APB access
-when the crossing was idle.
+reset, and ``cfg_first`` is high with that load only. The load latency is
+given in the Interface Specification, section Configuration crossing.
 
 The held bus is packed as follows, and the core side unpacks it in the same
 order. The mask has one bit per register in address order, so bit 86 is

@@ -67,6 +67,11 @@ the outcome is given in the Interface Specification, section Resets. In
 ``test_mode`` the synchronizers are bypassed and the reset pins act
 directly.
 
+Either clock may stop while the other runs. While ``apb_clk`` is stopped no
+transfer is made. The core keeps its configuration and its LLR stream, but
+after a core reset it holds no configuration, and drops every sample, until
+``apb_clk`` runs again and the first transfer completes.
+
 Only ``config_cdc`` carries signals between the domains. Every crossing ends
 on a two-flop synchronizer or on a held bus that a synchronized request
 qualifies (Clock-domain crossings). Inside the block every path from one

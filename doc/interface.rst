@@ -98,6 +98,11 @@ state zero (s = +1, d = +1) with metric 0 and the other three states at the
 floor metric. The floor and the cycle-level path of the mark are given in
 the Arithmetic Specification, section Window start.
 
+The start is right only if the phase loop has locked at the transmitter's
+phase reference. At the opposite rotation, at which the loop locks as well,
+a mark costs about one bit in its window, and the block does not tell the
+two lock points apart.
+
 The mark belongs to the samples, not to a cycle. ``frame_start`` is sampled
 at every rising edge of ``clk`` with ``ddc_valid``, and when both are high it
 marks the group taken at that edge. The mark waits in the sample buffer with
@@ -271,19 +276,36 @@ the transfer's mask and its loop is disabled in the core's ``CTRL`` after the
 load: ``PHASE_SEED`` sets theta and ``FREQ_SEED`` sets p_freq while the phase
 loop is off, and ``TIMING_SEED`` sets tau while the timing loop is off. An
 enabled loop keeps its state, and a disabled loop whose seed is not written
-keeps the value it has.
+keeps the value it has. A seed load takes the place of that NCO's update at
+the same edge. A step that fires at that edge keeps the advance computed
+from the old tau.
 
 The core loads a write within 1 us of the ``apb_clk`` edge that completes
-it on APB, unless a reset intervenes, and never before that edge. In a
-simulation of the APB slave and the crossing alone the load came 42 to 49 ns
-after that edge when the crossing was idle, and 102 to 129 ns after it when
-the write met a transfer in flight, so the bound leaves a wide margin.
+it on APB, unless a reset intervenes, and never before that edge. At the
+ports an idle crossing loads the write 49 to 55 ns after that edge. The
+first transfer after a core reset, or after an APB reset that cut it short,
+is loaded within 1 us of the later of the two reset releases.
+
+The 1 us bounds are for the rated clocks. The bounds in cycles below hold at
+any ratio of the two clocks. They follow from the handshake, in which each
+two-flop synchronizer takes at most three cycles of its own clock (a
+metastable first stage counted as a miss).
+
+=============================================== ============================ ============
+Event                                           Bound after the event        Rated clocks
+=============================================== ============================ ============
+Write completes, crossing idle                  1 ``apb_clk`` + 5 ``clk``    56 ns
+Write completes, transfer in flight             9 ``apb_clk`` + 14 ``clk``   280 ns
+Later reset release, until the first load       6 ``apb_clk`` + 8 ``clk``    177 ns
+Status sampled in the core, until it is stale   12 ``apb_clk`` + 9 ``clk``   304 ns
+=============================================== ============================ ============
 
 Status crossing
 ---------------
 
 The core sends its status back the same way, repeatedly, so the status
-registers are at most a few microseconds old.
+registers are at most 1 us old while both clocks run (see the bounds in
+cycles above).
 
 Registers
 ---------

@@ -95,6 +95,9 @@ and ``t_kick`` is cleared, unless a new correction arrives at the same edge
 correction is added to ``t_kick``. ``t_kick`` wraps mod 2^16, which never
 happens with the default gains.
 
+A TIMING_SEED load (Interface Specification, section Configuration crossing)
+sets tau and clears ``t_kick``. ``t_freq`` keeps its value.
+
 Matched filter
 --------------
 
@@ -348,6 +351,11 @@ For step n the LLR unit forms, for each of the 16 transitions,
 
 A positive LLR means d = +1. The output word is ``{LLR_B, LLR_A}`` on
 ``llr_data[11:0]``.
+
+``CTRL.llr_shift`` is the value the core holds when the LLR unit computes the
+step, at tick 64W + 261 - k for position k of window W (Trellis Schedule), so
+after a change the later positions of a window take the new shift before the
+earlier ones.
 
 Output timing
 -------------
