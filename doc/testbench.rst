@@ -110,6 +110,11 @@ Plusargs                     Vectors    Checks
                                         score rises and at the end. After the stream, STATUS and
                                         LOCK_SCORE are read twice more, 5 us apart. They must not move
                                         without steps, and ``locked`` must equal ``lock_score >= 128``.
+                                        Then the timing_seed vectors from a new power-up with the
+                                        defaults. 40 cycles into the pause, CTRL 0x01 and TIMING_SEED
+                                        0x2CE4 are written back to back, and no group may follow within
+                                        1 us. The exact stream, bit check and status then show that
+                                        ``t_freq`` kept the learned rate.
 ``+test=weak``               weak       Exact stream at 3 dB with the phase loop off, status at three
                                         pauses and at the end, so the lock score is compared after it
                                         has risen and fallen, and FREQ must hold FREQ_SEED.
@@ -169,8 +174,8 @@ repeats the last write once more where needed to get a count with the
 requested parity (7 and 8). Repeating a write leaves the configuration
 unchanged.
 
-The twelve runs together take about 134,000 ``clk`` cycles, 1,200 of them
-at 40 ns, or 1.0 ms of simulated time. The checks of the configuration link
+The twelve runs together take about 142,000 ``clk`` cycles, 1,200 of them
+at 40 ns, or 1.05 ms of simulated time. The checks of the configuration link
 below take about 0.2 ms of it.
 
 Reset sweeps
@@ -326,8 +331,10 @@ Decisions where the specifications are silent
 - The wait for ``pready`` is cut off at 16 cycles because the specification
   gives no bound. The longest wait in these runs is 6 cycles, for the write
   across the fourth APB reset.
-- The sweeps read STATUS and FREQ 0.5 us after each release, not after the
-  few microseconds that the specification allows, to keep the runs short.
+- The sweeps read STATUS and FREQ 0.5 us after each release, before the
+  1 us that the specification allows, to keep the runs short. The bounds in
+  cycles of the Interface Specification, section Configuration crossing,
+  give at most 481 ns at the rated clocks.
   STATUS must show ``cfg_valid`` then, and an APB reset clears it until the
   first status transfer after the reset, so FREQ comes from a transfer that
   started after the core's load.
@@ -442,6 +449,14 @@ weak stimulus with a group 3 cycles after a status point  ``llr_valid 1, expecte
 CTRL written as 0x3 after the second APB reset            ``FREQ 0x00000128 after both loops were turned
                                                           off``
 ========================================================= ===================================================
+
+Timing seed check
+~~~~~~~~~~~~~~~~~
+
+On a copy of the RTL in which a TIMING_SEED load also clears ``t_freq``, the
+acquire run fails in the timing_seed stream at ``cycle 4337, LLR pair 2980:
+llr_data 0xd33, expected 0xcb2``. With ``+max_errors=100000`` its bit check
+then finds 1,820 of 8,776 hard decisions wrong.
 
 Configuration link checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~

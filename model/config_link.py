@@ -37,7 +37,7 @@ class ConfigLink:
 
     ``start`` loads the held bus and ``deliver`` is the core's load. The NCO
     values stand for what the loops left there, so a test may set them to
-    mimic a running loop.
+    mimic a running loop. ``t_freq`` and ``t_kick`` have no seed register.
     """
 
     def __init__(self, revision=BASE):
@@ -53,6 +53,8 @@ class ConfigLink:
         self.theta = 0
         self.p_freq = 0
         self.tau = 0
+        self.t_freq = 0
+        self.t_kick = 0
 
     # APB side
 
@@ -102,7 +104,12 @@ class ConfigLink:
         if first or ("FREQ_SEED" in transfer.mask and phase_off):
             self.p_freq = signed(self.core["FREQ_SEED"], 24)
         if first or ("TIMING_SEED" in transfer.mask and timing_off):
-            self.tau = self.core["TIMING_SEED"]
+            self.load_timing_seed()
+
+    def load_timing_seed(self):
+        """tau takes the seed and the pending correction is dropped. t_freq keeps its value."""
+        self.tau = self.core["TIMING_SEED"]
+        self.t_kick = 0
 
     def send(self):
         """One whole transfer, if there is anything to send."""
@@ -130,6 +137,8 @@ class ConfigLink:
         self.theta = 0
         self.p_freq = 0
         self.tau = 0
+        self.t_freq = 0
+        self.t_kick = 0
 
     def core_release(self):
         self.core_in_reset = False
@@ -164,3 +173,37 @@ def window_start_changes(registers, events, revision=WINDOW_START):
             raise ValueError(f"event at cycle {cycle} changes more than CTRL.window_start")
         changes.append((cycle, after.window_start))
     return changes
+
+
+# NCO and loop state that a load may set, by its name in ConfigLink and leie_model.FrontEnd
+NCO_STATE = ("theta", "p_freq", "tau", "t_freq", "t_kick")
+
+
+def core_loads(registers, writes, link_type=ConfigLink):
+    """(cycle, load) pairs for leie_model.run, one for each timed write of a stream.
+
+    registers are the writes made before the stream, and each timed write is
+    (cycle, name, value). A load hands the front end's NCOs to the link, sends
+    the write and gives the front end the core's new configuration and NCOs.
+    The testbench's write reaches the core some time after its cycle, so the
+    front end must be idle then and stay so until the load (gen_vectors checks
+    that no group arrives in between).
+    """
+    link = link_type()
+    for name, value in registers.items():
+        link.write(name, value)
+    link.send()
+
+    def load(front, cycle, name, value):
+        if not front.idle():
+            raise ValueError(f"the write of {name} at cycle {cycle} meets a busy front end")
+        for state in NCO_STATE:
+            setattr(link, state, getattr(front, state))
+        link.write(name, value)
+        link.send()
+        front.config = link.config()
+        for state in NCO_STATE:
+            setattr(front, state, getattr(link, state))
+
+    return [(cycle, lambda front, c=cycle, n=name, v=value: load(front, c, n, v))
+            for cycle, name, value in writes]

@@ -25,6 +25,10 @@ PAUSE_CYCLES = 1000
 STATUS_DELAY = 700
 SETTLED = 40
 
+# Timed writes start this many cycles into their pause, once the front end has
+# drained. The testbench then waits 1 us for the load before the status reads.
+WRITE_OFFSET = 40
+
 # Idle cycles after the stream, so that the last steps have left the pipeline
 # before the final status is taken
 TAIL_CYCLES = 64
@@ -55,6 +59,8 @@ class Scenario:
     saturates: bool = False          # LLRs and filter outputs reach both limits
     loop_limits: bool = False        # t_freq reaches both limits and the buffer overflows
     lock_moves: bool = False         # lock score between its limits at every pause
+    writes: tuple = ()               # (pause, register, value) written in that pause, in order
+    rate_held: bool = False          # the timing loop is turned off by the writes and keeps its rate
 
 
 SCENARIOS = [
@@ -89,6 +95,9 @@ SCENARIOS = [
              gmsk.Channel(phase=0.4, timing=0.9, snr_db=20), gap_rate=0.05,
              registers={"CTRL": 0x33, "PHASE_GAIN": 0x0F0F, "TIMING_GAIN": 0x0F00},
              demodulates=False, loop_limits=True),
+    Scenario("timing_seed", 6000, 1006,
+             gmsk.Channel(phase=1.85, timing=0.6, rate_ppm=300, snr_db=20), gap_rate=0.02,
+             pauses=(3000,), writes=((0, "CTRL", 0x01), (0, "TIMING_SEED", 0x2CE4)), rate_held=True),
 ]
 
 
@@ -131,7 +140,13 @@ def steps_after_a_gap(steps):
             if current.cycle - previous.cycle > 1}
 
 
-def build(scenario):
+def timed_writes(scenario):
+    """(cycle, register, value) of the scenario's writes in its final stream."""
+    starts = sorted(scenario.pauses)
+    return [(starts[pause] + WRITE_OFFSET, name, value) for pause, name, value in scenario.writes]
+
+
+def build(scenario, link_type=config_link.ConfigLink):
     rng = np.random.default_rng(scenario.seed)
     cycles = scenario.cycles
     bits = rng.integers(0, 2, 3 * cycles + 64)
@@ -147,7 +162,8 @@ def build(scenario):
     # The model runs on past the stream so that the final status has settled
     config = model.Config.from_registers(scenario.registers)
     idle = [0] * TAIL_CYCLES
-    result = model.run(config, valid + idle, data + idle, frame_start + idle)
+    loads = config_link.core_loads(scenario.registers, timed_writes(scenario), link_type)
+    result = model.run(config, valid + idle, data + idle, frame_start + idle, loads=loads)
     return bits, valid, data, frame_start, config, result
 
 
@@ -223,11 +239,44 @@ def check(scenario, bits, valid, result):
     if scenario.lock_moves and not all(0 < word & 0xFF < 255 for _, word in points[:-1]):
         problems.append("lock score at a limit in a pause")
 
+    for cycle, name, _ in timed_writes(scenario):
+        if any(valid[cycle:cycle + LOAD_RESERVE]):
+            problems.append(f"a group within the load reserve of the {name} write at cycle {cycle}")
+
     summary = (f"{scenario.name}: {cycles} cycles, {len(result.steps)} steps, "
                f"first llr_valid at cycle {first}, lag {lag}, {errors} errors, "
                f"slips lost {lost} extra {extra}, "
                f"lock_score at the pauses and end {[word & 0xFF for _, word in points]}")
     return summary, problems
+
+
+class ClearingLink(config_link.ConfigLink):
+    """A link whose TIMING_SEED load also clears t_freq, which the rate_held vectors must tell apart."""
+
+    def load_timing_seed(self):
+        super().load_timing_seed()
+        self.t_freq = 0
+
+
+def check_rate_held(scenario, bits, result):
+    """The learned rate goes on moving the filter after the writes, and a cleared t_freq shows."""
+    problems = []
+    loaded = timed_writes(scenario)[-1][0]
+    slips = sum(1 for s in result.steps if s.cycle > loaded and s.advance != 4)
+    if not slips:
+        problems.append("no 3- or 5-sample step after the writes")
+
+    _, _, _, _, _, cleared = build(scenario, ClearingLink)
+    cycles = len(result.llr_valid) - TAIL_CYCLES
+    same_valid = cleared.llr_valid[:cycles] == result.llr_valid[:cycles]
+    if same_valid and cleared.llr_data[:cycles] == result.llr_data[:cycles]:
+        problems.append("a cleared t_freq gives the same stream")
+    hard = checks.hard_decisions(cleared.llrs)
+    settled_symbols = 2 * sum(1 for s in cleared.steps if s.cycle < scenario.settle)
+    _, errors, compared = checks.align(hard, bits, skip=settled_symbols)
+    if errors < compared // 10:
+        problems.append(f"a cleared t_freq gives only {errors} bit errors in {compared} symbols")
+    return f"{scenario.name}: {slips} slips after the writes, {errors} bit errors with t_freq cleared", problems
 
 
 def write_files(scenario, bits, valid, data, frame_start, config, result, folder, header=HEADER):
@@ -262,6 +311,14 @@ def write_files(scenario, bits, valid, data, frame_start, config, result, folder
         f.write(f"{len(points):08x}\n")
         for cycle, word in points:
             f.write(f"{cycle:08x}{word:010x}\n")
+
+
+def write_timed_writes(folder, scenario, header=HEADER):
+    with open(folder / f"{scenario.name}.writes.hex", "w") as f:
+        f.write(f"{header}, scenario {scenario.name}\n")
+        f.write(f"{len(scenario.writes):08x}\n")
+        for cycle, register, value in timed_writes(scenario):
+            f.write(f"{cycle:08x}{model.REGISTER_ADDRESS[register]:02x}{value:08x}\n")
 
 
 # Window-start revision
@@ -619,12 +676,18 @@ def main():
         bits, valid, data, frame_start, config, result = build(scenario)
         summary, problems = check(scenario, bits, valid, result)
         print(summary)
+        if scenario.rate_held:
+            summary, more = check_rate_held(scenario, bits, result)
+            problems += more
+            print(f"  {summary}")
         for problem in problems:
             print(f"  FAIL {problem}")
         if problems:
             failed = True
             continue
         write_files(scenario, bits, valid, data, frame_start, config, result, args.out)
+        if scenario.writes:
+            write_timed_writes(args.out, scenario)
     return 1 if failed else 0
 
 

@@ -241,6 +241,12 @@ class FrontEnd:
         self.cycle = -1
         self.steps = 0
 
+    def idle(self):
+        """No group, step or correction in flight, and too few samples to fire."""
+        return (not self.in_valid and self.r1 is None and self.r2 is None and self.fill < self.need
+                and self.f1 is None and self.f2 is None and self.f3 is None and self.f4 is None
+                and self.d is None and self.p_kick == 0)
+
     def rotate(self, samples, theta):
         k = theta >> 9
         c = COSINE[k]
@@ -411,12 +417,22 @@ class FrontEnd:
         return self.f4 is not None
 
 
-def run_front_end(config, valid, data, mf_taps=MF_TAPS, frame_start=None):
-    """Clock the front end over a stimulus. The trace holds every step with its tick cycle."""
+def run_front_end(config, valid, data, mf_taps=MF_TAPS, frame_start=None, loads=()):
+    """Clock the front end over a stimulus. The trace holds every step with its tick cycle.
+
+    loads holds (cycle, load) pairs for configuration loads during the stream.
+    Each load is called with the front end before the edge of its cycle and may
+    change its configuration and NCOs (config_link.core_loads).
+    """
     front = FrontEnd(config, mf_taps)
     trace = FrontEndTrace()
     marks = frame_start if frame_start is not None else [0] * len(valid)
-    for v, d, s in zip(valid, data, marks):
+    due = {}
+    for cycle, load in loads:
+        due.setdefault(cycle, []).append(load)
+    for c, (v, d, s) in enumerate(zip(valid, data, marks)):
+        for load in due.get(c, ()):
+            load(front)
         front.clock(v, d, trace, s)
 
     # The last tick's step is recorded by the edge after it, so flush it here
@@ -635,17 +651,20 @@ def place_llrs(steps, llrs, cycles):
     return llr_valid, llr_data
 
 
-def run(config, valid, data, frame_start=None, mf_taps=MF_TAPS, revision=BASE, window_start_changes=()):
+def run(config, valid, data, frame_start=None, mf_taps=MF_TAPS, revision=BASE, window_start_changes=(),
+        loads=()):
     """Per-cycle llr_valid and llr_data just after each edge, for a stimulus of ddc_valid and ddc_data.
 
     In the base revision frame_start and CTRL.window_start have no effect.
     window_start_changes lists (cycle, value) for writes of CTRL.window_start
     during the stream, with the first cycle in which the core holds the value.
+    loads are configuration loads in the stream, as for run_front_end. The
+    trellis takes llr_shift from config alone.
     """
     if revision not in REVISIONS:
         raise ValueError(f"unknown revision {revision}")
     cycles = len(valid)
-    trace = run_front_end(config, valid, data, mf_taps, frame_start)
+    trace = run_front_end(config, valid, data, mf_taps, frame_start, loads)
     steps = trace.steps
     starts = window_starts(steps, config, window_start_changes) if revision == WINDOW_START else ()
     llrs = trellis([s.word() for s in steps], config.llr_shift, starts)
@@ -691,6 +710,16 @@ def read_events(stem):
             for when, what in zip(pairs[0::2], pairs[1::2])]
 
 
+def read_timed_writes(stem):
+    """(cycle, register, value) of NAME.writes.hex, or nothing for a case without the file."""
+    path = Path(f"{stem}.writes.hex")
+    if not path.exists():
+        return []
+    address_names = {a: n for n, a in REGISTER_ADDRESS.items()}
+    words = read_hex(path)
+    return [(w >> 40, address_names[(w >> 32) & 0xFF], w & 0xFFFFFFFF) for w in words[1:1 + words[0]]]
+
+
 def main():
     import argparse
     parser = argparse.ArgumentParser(description="Run the model on a test case and dump its internals.")
@@ -701,14 +730,16 @@ def main():
     args = parser.parse_args()
 
     # config_link imports this module, so it is imported here and not at the top
-    from config_link import window_start_changes
+    from config_link import core_loads, window_start_changes
 
     config, valid, data, frame_start = read_case(args.case)
     changes = []
     events = read_events(args.case)
     if events:
         changes = window_start_changes(config.registers(), events, args.revision)
-    result = run(config, valid, data, frame_start, revision=args.revision, window_start_changes=changes)
+    loads = core_loads(config.registers(), read_timed_writes(args.case))
+    result = run(config, valid, data, frame_start, revision=args.revision, window_start_changes=changes,
+                 loads=loads)
 
     expect = read_hex(f"{args.case}.expect.hex")
     mismatches = sum(1 for c, w in enumerate(expect[1:1 + expect[0]])

@@ -677,6 +677,74 @@ module leie_demod_tb;
     if (status_word[1] !== (score[7:0] >= 8'd128)) begin
       fail($sformatf("acquire: STATUS.locked %b with lock_score %0d", status_word[1], score[7:0]));
     end
+
+    test_timing_seed();
+  endtask
+
+  // Timed writes, {cycle[31:0], paddr[7:0], pwdata[31:0]}
+  localparam int MAX_TIMED_WRITES = 8;
+  localparam real LOAD_WAIT_NS = 1000.0;
+  logic [71:0] timed_writes [MAX_TIMED_WRITES + 1];
+
+  // Writes of one cycle go back to back, and the core must have loaded them before
+  // the next group is driven, because the model loads them in a drained front end.
+  task automatic run_timed_writes(input string name);
+    string path;
+    int count;
+    int write_cycle;
+    path = {"tests/cases/", name, ".writes.hex"};
+    open_check(path);
+    $readmemh(path, timed_writes);
+    count = int'(timed_writes[0]);
+    if (count < 1 || count > MAX_TIMED_WRITES) begin
+      fail($sformatf("%s: %0d timed writes", name, count));
+      finish_run();
+    end
+
+    for (int w = 1; w <= count; w++) begin
+      write_cycle = int'(timed_writes[w][71:40]);
+      if (w == 1 || int'(timed_writes[w - 1][71:40]) != write_cycle) begin
+        wait (stream_cycle >= write_cycle);
+        apb_align();
+      end
+      apb_write(timed_writes[w][39:32], timed_writes[w][31:0]);
+      $display("%s: 0x%08h written to 0x%02h at cycle %0d", name, timed_writes[w][31:0],
+               timed_writes[w][39:32], stream_cycle);
+      if (w < count && int'(timed_writes[w + 1][71:40]) == write_cycle) continue;
+
+      #(LOAD_WAIT_NS);
+      for (int c = write_cycle; c <= stream_cycle && c < cycles; c++) begin
+        if (stim[c + 1][64]) begin
+          fail($sformatf("%s: ddc_valid at cycle %0d, before the writes of cycle %0d were loaded",
+                         name, c, write_cycle));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Both loops learn from power-up. In the pause CTRL turns the timing loop off and
+  // TIMING_SEED sets tau, and t_freq must keep the learned rate, so the filter goes
+  // on slipping with the transmitter and every decision stays right.
+  task automatic test_timing_seed();
+    load_case("timing_seed");
+    power_up();
+    configure(0);
+    release_core();
+
+    // The acquire stream left stream_cycle at its end, which would release the writes at once.
+    stream_cycle = -1;
+    fork
+      start_stream("timing_seed", cycles);
+      begin
+        run_timed_writes("timing_seed");
+        check_status_pauses("timing_seed");
+      end
+    join
+    drive_idle();
+    check_stream_end("timing_seed", cycles);
+    check_bits("timing_seed");
+    check_status_end("timing_seed");
   endtask
 
   // Distinct nonzero FREQ_SEED values for the reset sweeps

@@ -6,6 +6,7 @@ import pytest
 
 import leie_model as model
 from config_link import REGISTERS, ConfigLink
+from gen_vectors import ClearingLink
 
 CASES = Path(__file__).resolve().parents[2] / "tests" / "cases"
 
@@ -251,3 +252,50 @@ def test_seed_rules_after_an_apb_reset_as_the_bench_runs_them():
 def test_seed_check_catches_a_whole_configuration_transfer():
     reads = seeds_after_an_apb_reset(WholeConfigLink)
     assert reads[1:3] == [0, 0]
+
+
+# Timing loop turned off with a seed
+
+def timing_seed_after_lock(link_type):
+    """Defaults, a learned timing loop, then CTRL 0x01 and TIMING_SEED 0x2CE4."""
+    link = running_link(model.REGISTER_DEFAULTS, link_type)
+    link.tau, link.t_freq, link.t_kick = 0xFD6E, 25472, -24
+    link.write("CTRL", 0x01)
+    link.send()
+    after_ctrl = (link.tau, link.t_freq, link.t_kick)
+    link.write("TIMING_SEED", 0x2CE4)
+    link.send()
+    return after_ctrl, (link.tau, link.t_freq, link.t_kick)
+
+
+def test_timing_seed_keeps_the_learned_t_freq():
+    after_ctrl, after_seed = timing_seed_after_lock(ConfigLink)
+    assert after_ctrl == (0xFD6E, 25472, -24)
+    assert after_seed == (0x2CE4, 25472, 0)
+
+
+def test_timing_seed_check_catches_a_cleared_t_freq():
+    _, after_seed = timing_seed_after_lock(ClearingLink)
+    assert after_seed == (0x2CE4, 0, 0)
+
+
+def test_timing_seed_with_the_loop_on_changes_nothing():
+    link = running_link(model.REGISTER_DEFAULTS)
+    link.tau, link.t_freq, link.t_kick = 0xFD6E, 25472, -24
+    link.write("TIMING_SEED", 0x2CE4)
+    link.send()
+    assert (link.tau, link.t_freq, link.t_kick) == (0xFD6E, 25472, -24)
+
+
+def test_only_a_core_reset_clears_t_freq():
+    link = running_link(model.REGISTER_DEFAULTS)
+    link.t_freq, link.t_kick = -23708, 16
+    link.apb_reset()
+    link.write("CTRL", 0x00)
+    link.send()
+    assert link.t_freq == -23708
+    link.core_reset()
+    assert (link.t_freq, link.t_kick) == (0, 0)
+    link.core_release()
+    link.send()
+    assert (link.t_freq, link.t_kick) == (0, 0)

@@ -51,6 +51,45 @@ def test_generator_reproduces_the_committed_restart_case(tmp_path):
         assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
 
 
+def timing_seed_mismatches(link_type, writes=None):
+    stem = CASES / "timing_seed"
+    config, valid, data, frame_start = model.read_case(stem)
+    if writes is None:
+        writes = model.read_timed_writes(stem)
+    loads = config_link.core_loads(config.registers(), writes, link_type)
+    result = model.run(config, valid, data, frame_start, loads=loads)
+    return expect_mismatches(CASES / "timing_seed.expect.hex", result)
+
+
+def test_timing_seed_expect_file_matches_the_model():
+    writes = model.read_timed_writes(CASES / "timing_seed")
+    assert [(name, value) for _, name, value in writes] == [("CTRL", 0x01), ("TIMING_SEED", 0x2CE4)]
+    assert timing_seed_mismatches(config_link.ConfigLink) == 0
+
+
+def test_timing_seed_expect_file_catches_a_cleared_t_freq():
+    assert timing_seed_mismatches(gen_vectors.ClearingLink) > 1000
+
+
+def test_timing_seed_expect_file_needs_the_writes():
+    assert timing_seed_mismatches(config_link.ConfigLink, writes=[]) > 0
+
+
+def test_a_write_into_a_busy_front_end_is_refused():
+    config, valid, data, frame_start = model.read_case(CASES / "timing_seed")
+    loads = config_link.core_loads(config.registers(), [(1000, "TIMING_SEED", 0x2CE4)])
+    with pytest.raises(ValueError, match="busy front end"):
+        model.run(config, valid, data, frame_start, loads=loads)
+
+
+def test_generator_reproduces_the_committed_timing_seed_case(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "model" / "gen_vectors.py"), "--out", str(tmp_path),
+                    "--only", "timing_seed"], check=True, capture_output=True)
+    for suffix in ("stim", "expect", "apb", "bits", "status", "writes"):
+        name = f"timing_seed.{suffix}.hex"
+        assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
+
+
 def status_mismatches(status_path, stem):
     config, valid, data, _ = model.read_case(stem)
     idle = [0] * gen_vectors.TAIL_CYCLES
