@@ -835,7 +835,8 @@ spare cells fixed              every spare cell FIRM
 spare pools at target          every cell of a pool within 100 um (Manhattan) of the pool's
                                target
 spare ACS reach                every forward ACS metric flop within ``SPARE_ACS_REACH``
-                               (Manhattan) of the middle of its group's pool
+                               (Manhattan) of the middle of an acs pool, with at most
+                               ``SPARE_ACS_GROUP`` flops a pool
 ============================== ============================================================
 
 The loop slack comes from ``place/acs_loops.rpt``, which the placement stage
@@ -844,8 +845,15 @@ reported there, because sign-off judges setup on the routed design.
 
 The spare checks read their settings from ``flow/spares.tcl`` and find each
 pool's target as that script does, on the registers of the database being
-checked. The metric register is cut into groups again by place, so a group
-and its pool are matched by index. A table gives each pool's cells by kind,
+checked. The forward ACS pools are the exception. Placement moves the metric
+flops after their pools are placed, so cutting the register again on the
+checked database can give other groups than the flow's (on the placement of
+the run of record of release 1.2, a flop stood 92.6 um from the pool of its
+index and 29.2 um from the nearest pool with room). The check therefore assigns each metric flop to a pool, at
+most ``SPARE_ACS_GROUP`` flops a pool, so that the farthest flop is as near
+as it can be, which is how a metal fix takes its spares. An acs pool's
+target is the middle of its flops, or the nearest metric flop for a pool
+that is given none. A table gives each pool's cells by kind,
 its ties (low and high), the distance from its target to its farthest cell,
 and for an acs pool the distance to its farthest metric flop. Totals by
 master (against the kits) and by region follow. A database without spare

@@ -333,9 +333,25 @@ set SPARE_EQUIVALENTS {
     }
 }
 
+# A repair buffer whose master and stronger ones have no free spare left takes
+# a weaker buffer, at a cost that puts it behind every other way. Sign-off
+# judges the slew and load that it leaves.
+set SPARE_FALLBACK_COST 500
+set SPARE_FALLBACKS {
+    sg13g2_buf_8 {sg13g2_buf_4 sg13g2_buf_2}
+    sg13g2_buf_4 {sg13g2_buf_2}
+}
+
 # Ways a spare master takes a cell's master: {pin map, tied pins, cost}
 proc spare_ways {master} {
     set ways [dict create $master [list {} {} 0]]
+    if {[dict exists $::SPARE_FALLBACKS $master]} {
+        set cost $::SPARE_FALLBACK_COST
+        foreach other [dict get $::SPARE_FALLBACKS $master] {
+            dict set ways $other [list {} {} $cost]
+            incr cost $::SPARE_FALLBACK_COST
+        }
+    }
     if {[dict exists $::SPARE_SUBSTITUTES $master]} {
         foreach other [dict get $::SPARE_SUBSTITUTES $master] {
             dict set ways $other [list {} {} 0]

@@ -266,6 +266,55 @@ def spare_groups(insts, size):
     return spare_groups(ordered[:half], size) + spare_groups(ordered[half:], size)
 
 
+def assign_metric_flops(flops, middles, size, dbu):
+    """Each metric flop to an acs pool, at most size flops a pool, so that the farthest pair is nearest.
+
+    The flow groups the flops where they stand after global placement, and
+    placement moves them afterwards, so the same cut on the checked database
+    can give other groups. A metal fix takes the nearest free spares, so the
+    reach that counts is that of the best assignment within the pools' size.
+    """
+    names = sorted(middles)
+    distance = {}
+    for flop in flops:
+        x, y = centre(flop)
+        for name in names:
+            distance[flop.getName(), name] = (abs(x - middles[name][0]) + abs(y - middles[name][1])) / dbu
+
+    def assign(limit):
+        owner = {}
+
+        def place(flop, seen):
+            for name in names:
+                if distance[flop.getName(), name] > limit:
+                    continue
+                for slot in range(size):
+                    if (name, slot) in seen:
+                        continue
+                    seen.add((name, slot))
+                    if (name, slot) not in owner or place(owner[name, slot], seen):
+                        owner[name, slot] = flop
+                        return True
+            return False
+
+        return owner if all(place(flop, set()) for flop in flops) else None
+
+    limits = sorted(set(distance.values()))
+    low, high = 0, len(limits) - 1
+    if not limits or assign(limits[high]) is None:
+        return None
+    while low < high:
+        middle = (low + high) // 2
+        if assign(limits[middle]) is not None:
+            high = middle
+        else:
+            low = middle + 1
+    groups = {name: [] for name in names}
+    for (name, _), flop in assign(limits[low]).items():
+        groups[name].append(flop)
+    return groups
+
+
 def kit_ties(db, kit, loads):
     """Tie cells a kit needs: inputs low, flop resets high, SPARE_TIE_LOADS pins on each."""
     low = high = 0
@@ -294,11 +343,11 @@ def spare_pools(block, spares):
         except RuntimeError as error:
             pools.append((name, kit, "revision", None, str(error), []))
 
-    # Forward ACS groups
+    # Forward ACS pools, as many as the flow's groups; their flops are assigned in check_spares
     try:
         groups = spare_groups(spare_registers(block, spares["SPARE_ACS_REGISTER"]), int(spares["SPARE_ACS_GROUP"]))
-        for k, group in enumerate(groups):
-            pools.append((f"acs_fwd_{k}", "acs", "acs_fwd", spare_middle(group), None, group))
+        for k in range(len(groups)):
+            pools.append((f"acs_fwd_{k}", "acs", "acs_fwd", None, None, None))
     except RuntimeError as error:
         pools.append(("acs_fwd_0", "acs", "acs_fwd", None, str(error), []))
 
@@ -334,9 +383,41 @@ def check_spares(db, block, config, spares):
           f"reach from the pool's middle to the farthest metric flop of its group")
     print(f"      {'pool':<14} {'kit':<8} {'flops':>5} {'gates':>5} {'delay':>5} {'buffers':>7} {'diodes':>6} "
           f"{'ties':>5} {'to target':>9} {'reach':>6}")
+    # Metric flops of each acs pool, and its target at their middle (a pool with none
+    # is measured from the nearest metric flop)
+    acs_names = [pool[0] for pool in pools if pool[1] == "acs" and pool[5] is None]
+    if acs_names:
+        flops = spare_registers(block, spares["SPARE_ACS_REGISTER"])
+        middles = {}
+        for name in acs_names:
+            if members[name]:
+                rects = [box(inst.getBBox()) for inst, _ in members[name]]
+                middles[name] = ((min(r[0] for r in rects) + max(r[2] for r in rects)) / 2,
+                                 (min(r[1] for r in rects) + max(r[3] for r in rects)) / 2)
+        groups = assign_metric_flops(flops, middles, int(spares["SPARE_ACS_GROUP"]), dbu) if middles else None
+        unassigned = flops if groups is None else []
+        assigned = []
+        for pool in pools:
+            name, kit_name, region, target, reason, group = pool
+            if name not in acs_names:
+                assigned.append(pool)
+                continue
+            group = groups.get(name, []) if groups else []
+            if group:
+                target = spare_middle(group)
+            elif name in middles:
+                nearest = min(flops, key=lambda flop: abs(centre(flop)[0] - middles[name][0]) + abs(centre(flop)[1] - middles[name][1]))
+                target = centre(nearest)
+            assigned.append((name, kit_name, region, target, reason, group))
+        pools = assigned
+    else:
+        unassigned = []
+
     incomplete, loose, far, short, resized = [], [], [], [], []
+    short += [("acs_fwd", flop.getName()) for flop in unassigned]
+    metric_flops_unassigned = len(unassigned)
     by_master, by_region, kit_total = {}, {}, {}
-    worst_target, worst_reach, metric_flops = (0.0, ""), (0.0, ""), 0
+    worst_target, worst_reach, metric_flops = (0.0, ""), (0.0, ""), metric_flops_unassigned
     for name, kit_name, region, target, reason, group in pools:
         cells = members[name]
         kinds = dict.fromkeys(SPARE_KINDS, 0)
@@ -433,7 +514,7 @@ def check_spares(db, block, config, spares):
           + (f", beyond it {far}" if far else ""))
     check("spare ACS reach", not short and metric_flops > 0,
           f"{metric_flops} metric flops, worst {worst_reach[0]:.1f} um ({worst_reach[1]}), limit {reach:.0f} um"
-          + (f", {len(short)} beyond it in {sorted({pool for pool, _ in short}, key=lambda pool: int(pool.split('_')[-1]))}"
+          + (f", {len(short)} beyond it in {sorted({pool for pool, _ in short}, key=lambda pool: (len(pool), pool))}"
              f" (first {short[0][1]})" if short else ""))
 
 

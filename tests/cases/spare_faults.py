@@ -65,10 +65,23 @@ def unfix(block, dbu):
     spare(block, "band_north", "sg13g2_inv").setPlacementStatus("PLACED")
 
 
+# Every forward ACS pool within 45 um of one metric flop moves 150 um away, so
+# that flop has no pool within the 40 um reach, whatever the assignment
 def acs(block, dbu):
+    pools = {}
     for inst in block.getInsts():
-        if inst.getName().startswith("spare_acs_fwd_3_"):
-            shift(inst, 0, 150 * dbu)
+        name = inst.getName()
+        if name.startswith("spare_acs_fwd_"):
+            pools.setdefault(name.split("_")[3], []).append(inst)
+    anchor = pools["3"][0].getLocation()
+    flops = [inst for inst in block.getInsts() if inst.getName().startswith("u_trellis_engine.u_acs_fwd.metric_state")
+             and inst.getMaster().isSequential()]
+    flop = min(flops, key=lambda inst: abs(inst.getLocation()[0] - anchor[0]) + abs(inst.getLocation()[1] - anchor[1]))
+    x, y = flop.getLocation()
+    for cells in pools.values():
+        if any(abs(cell.getLocation()[0] - x) + abs(cell.getLocation()[1] - y) <= 45 * dbu for cell in cells):
+            for cell in cells:
+                shift(cell, 0, 150 * dbu)
 
 
 def unchain(block, dbu):
