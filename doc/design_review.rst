@@ -346,8 +346,8 @@ empty build folder.
        revision's testbench, which pass on the patched RTL and fail on the
        base RTL (Testbench, section Window-start revision). The revision's
        database ECO passed sign-off in release 1.0 as a placement ECO. In
-       release 1.1 the metal-only revision is not signed off (run record
-       Release 1.1, and the pending list).
+       releases 1.1 and 1.2 the metal-only revision is not signed off (run
+       records Release 1.1 and Release 1.2, and the pending list).
    * - F1
      - The run of record of release 1.0 reused stages from another clone.
        A rebuild from an empty build folder repeated synthesis, placement,
@@ -376,7 +376,9 @@ empty build folder.
        strip, a stronger driver or a leaf buffer of its own
        (Implementation Flow, section Clock tree).
      - Run record Release 1.1: the worst flop clock pin on the final
-       layout reads 0.139 ns at the slow corner, none over 0.15 ns.
+       layout reads 0.139 ns at the slow corner, none over 0.15 ns. On the
+       final layout of release 1.2 it reads 0.065 ns (run record Release
+       1.2).
    * - F3
      - The customer's confirmation of the window start can come after the
        base masks. A revision that adds cells then needs new base masks.
@@ -389,9 +391,10 @@ empty build folder.
        scan shift through the spare flops, ``scripts/eco_count.py
        --metal-only``, and the revision's sign-off with ports, base layers,
        placement, pins, pin order, outline, clock tree and ``TopMetal1``
-       frozen. The base passed sign-off with the spares. The revision
-       stayed metal-only but is open (setup, one antenna net; run record
-       Release 1.1).
+       frozen. The base passed sign-off with the spares in releases 1.1
+       and 1.2. The revision stayed metal-only but is open: in release
+       1.2 its setup misses by 1.838 ns and sign-off's rtl check fails on
+       72 LLR-unit registers (run record Release 1.2).
    * - F4
      - The revision's gate at each changed metric bit of the forward ACS
        sits on the block's worst loop. A spare far from its flop adds
@@ -401,5 +404,9 @@ empty build folder.
        each flop within 40 um of a spare, half of the loop's slack at
        release 1.0's sign-off (Design Plan, section Spare cells).
      - The floorplan check's ACS reach (34.2 um at worst on the placed
-       base). The revision still missed setup by 0.514 ns at best, because
-       the pools hold too few nand2 and inverters (run record Release 1.1).
+       base of release 1.1, 29.2 um on that of release 1.2 with the flops
+       assigned to pools). The revision still missed setup, by 0.514 ns at
+       best in release 1.1 and by 1.838 ns in release 1.2, because the
+       pools hold too few nand2 and inverters and placement moves the
+       metric flops after the pools are placed (run records Release 1.1
+       and Release 1.2).

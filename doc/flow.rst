@@ -733,12 +733,17 @@ pairs first. A base cell that the change leaves without a load stays in
 place with its inputs tied low, and a constant comes from the nearest tie
 cell with room. With every cell held, repair may only buffer the changed
 nets with the spares' buffer and delay masters, and its cells go onto the
-nearest spares too. The stage stops if a cell was added, moved, resized or
+nearest spares too. A repair buffer whose master and stronger ones have no
+free spare left takes a weaker spare buffer, at a cost of 500 um, so that
+every other choice comes first. The stage stops if a cell was added, moved, resized or
 removed, or if a used spare has an open input.
 
 Only the changed nets lose their wires and are routed again. A net that
-breaks an antenna ratio afterwards takes the nearest free spare diode and
-is routed again, because the router's own antenna repair would add diodes.
+breaks an antenna ratio afterwards takes the free spare diode nearest the
+gate pins that the antenna report names, and is routed again, because the
+router's own antenna repair would add diodes. A new antenna net left after
+those rounds is named in the stage's report and log, and the layout is
+written all the same, so that sign-off's antenna check judges it.
 ``final.tcl`` and the GDS recipe are the base's. Each step of
 ``flow/eco_window.mk`` reruns when the digest of its inputs changes, as the
 base's stages do. ``scripts/eco_count.py --metal-only`` lists the spares

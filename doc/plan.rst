@@ -777,8 +777,11 @@ costs about 2.5 ps for each um of distance between flop and spare. We keep
 half of the loop's 0.18 ns of slack at sign-off (release 1.0) for the
 revision's gates, which leaves 0.1 ns for the detour, or 40 um
 (``SPARE_ACS_REACH``). A pool of six gates at the middle of every two metric
-flops, cut by place, keeps each flop within that distance (34 um at worst on
-the placed base), and the floorplan check holds every metric flop to it.
+flops, cut by place, keeps each flop within that distance, and the
+floorplan check holds every metric flop to it, with at most two flops a
+pool (29.2 um at worst on the placed base of release 1.2). Legalization and
+repair move the metric flops after their pools are fixed, so a pool can end
+up far from the flops it was placed for.
 Groups of three left six flops 41 to 55 um from their pool. The ACS pools
 take one row each, to cut into the loop's placement as little as possible.
 
@@ -795,8 +798,8 @@ sizes nor buffers them. The flops stay free, because a ``dont_touch`` flop
 stops the tree builder.
 
 Antennas on the revision's new routes are mended with the spare diodes. A
-net that breaks a ratio after routing takes the nearest free diode and is
-routed again.
+net that breaks a ratio after routing takes the free diode nearest the
+failing gate pins and is routed again.
 
 A later metal fix maps its change onto the free spares in the same way: the
 views' spare list (``leie_demod_spares.txt``) gives every spare with its

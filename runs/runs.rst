@@ -112,6 +112,13 @@ rel 1.1 record, grt             global route     -0.475   -40.727   +0.026      
 rel 1.1 record, routed          detailed route   -0.233   -3.222    -0.107        n/a      0         n/a             extracted, before the routed ECO
 rel 1.1 record, final           final            -0.069   -0.132    +0.038        0        0         n/a             routed ECO
 rel 1.1 record, sign-off        sign-off         +0.141   0         +0.068        0        0         740,157         base SIGNOFF PASS; revision stopped
+rel 1.2 record, placement       placement        -0.120   -1.420    not run       n/a      not run   n/a             47a7661, t_freq kept at a seed load
+rel 1.2 record, tree            clock tree       -0.356   -11.076   +0.041        n/a      not run   n/a             empty build folder
+rel 1.2 record, grt             global route     -0.510   -37.049   +0.040        0        not run   n/a             1.1: -0.475, -40.727
+rel 1.2 record, routed          detailed route   +0.039   0         -0.207        n/a      0         n/a             extracted, before the routed ECO
+rel 1.2 record, final           final            +0.039   0         +0.044        0        0         n/a             routed ECO
+rel 1.2 record, sign-off        sign-off         +0.203   0         +0.065        0        0         740,863         6f1004f, base SIGNOFF PASS
+rel 1.2 revision, sign-off      sign-off         -1.838   -2.084    +0.065        0        0         740,863         metal-only, SIGNOFF OPEN (slack, rtl)
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports

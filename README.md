@@ -13,7 +13,7 @@ LLR reorder buffer).
 
 ![Routed design](runs/leie_demod_route.png)
 
-*Final layout of the base of release 1.1 (run of record, commit a480fe5):
+*Final layout of the base of release 1.2 (run of record, commit 6f1004f):
 the front end in the west band, the four macro strips with their channels,
 the keep-out in the northeast corner. The base carries 715 spare cells in
 52 pools for a metal-only revision.*
@@ -23,55 +23,57 @@ the keep-out in the northeast corner. The base carries 715 spare cells in
 | Release | Commit | Run of record | Base verdict | Revision verdict | Setup (base / revision) | Hold (base / revision) | Power |
 |---|---|---|---|---|---|---|---|
 | 1.0 | 2d71d77 | `make signoff THREADS=12`, stages reused from another clone | SIGNOFF PASS | SIGNOFF PASS (placement ECO) | +0.181 / +0.163 ns | +0.063 / +0.062 ns | 121.97 mW |
-| 1.1 | a480fe5 | `make signoff THREADS=12` from an empty build folder | SIGNOFF PASS | not signed off (metal-only ECO open) | +0.141 ns / not reached | +0.068 ns / not reached | 123.62 mW |
+| 1.1 | a480fe5 | `make signoff THREADS=12` from an empty build folder | SIGNOFF PASS | not signed off (metal-only ECO stopped) | +0.141 ns / not reached | +0.068 ns / not reached | 123.62 mW |
+| 1.2 | 6f1004f | `make signoff THREADS=12` from an empty build folder, called three times | SIGNOFF PASS | SIGNOFF OPEN (metal-only ECO: slack, rtl) | +0.203 / -1.838 ns | +0.065 / +0.065 ns | 123.48 mW |
 
-Release 1.0 stays the signed-off release of the window-start revision and
-builds from its commit. Release 1.1 signs off the base with spare cells; its
-metal-only revision is open (see Status).
+Release 1.2 keeps the timing-loop integrator `t_freq` at a TIMING_SEED load,
+as the Arithmetic and Interface Specifications ask; the RTL of 1.0 and 1.1
+cleared it. Its base is signed off. Its metal-only window-start revision is
+not, and release 1.0 stays the signed-off release of that revision, with
+the RTL that cleared `t_freq`.
 
 ## Targets
 
-Figures from the run of record of release 1.1: `make signoff THREADS=12` in
-a clean clone from an empty build folder, started at commit d096d46; before
-the revision's stage began the checkout moved to a480fe5, which changes only
-the two files that stage reads (run record "Release 1.1"; figures in
-`runs/signoff.csv`). Every stage from synthesis to global route of this run
-is byte-identical with a second run of the same flow.
+Figures from the run of record of release 1.2 (run record "Release 1.2";
+figures in `runs/signoff.csv`). `make signoff THREADS=12` started in a clean
+clone from an empty build folder at commit 47a7661 and built both layouts.
+Commits up to 6f1004f that change no base stage's input were pulled in
+between its three calls, and the last call, at 6f1004f, kept every stage
+and ran the own checks and both sign-off runs.
 
 | Target | Specification | Measured | Run or check | State |
 |---|---|---|---|---|
 | Throughput | 2.0 symbols per clock | 2.0 | testbench `test=workload`, run of record and CI | met |
-| Testbench, coverage, mutants, equivalence | as in release 1.0 | every item passed in the base | sign-off, run of record | met |
-| Core clock setup, slow corner | slack 0 or more | +0.141 ns (release 1.0: +0.181 ns) | sign-off slack, run of record | met |
-| Hold, every corner | slack 0 or more | +0.068 ns, fast corner | sign-off slack, run of record | met |
-| Clock-pin slew at the slow corner | tree target 0.15 ns | worst flop pin 0.139 ns (release 1.0: 0.174 ns) | `scripts/clock_groups.tcl`, run of record | met |
-| Port-register window | 3% of the period (0.214 ns) | sign-off's clocks check passes; own script: `clkbuf_eco_acs_west` +0.236 ns, `llr_valid_reg` +0.226 ns | sign-off, `scripts/clock_groups.tcl` | own check failed |
-| IR drop, DRC, LVS, antennas, routing, electrical | clean, 3% drop | every item passed; IR 0.075% | sign-off, run of record | met |
-| Spare cells | pools beside every change, ACS pools within 40 um | 715 cells in 52 pools, ACS reach 34.2 um; floorplan check and scan shift through all eight chains pass | `scripts/check_floorplan.py`, `scripts/scan_shift.py` | met |
-| Cost of the spares | recorded | -0.040 ns setup, +10,873 um2 (1.5%), +1.65 mW against release 1.0 | sign-off, run of record | recorded |
-| Metal-only revision | sign-off at the base's targets, nothing added, moved or resized | 0 added, moved, resized or removed, 138 spares used; setup -0.514 ns at best (flow's extraction, development base); one new antenna net in the run of record | `scripts/eco_count.py --metal-only`, run record | open |
-| Hand-off views | both revisions | base built and checked (manifest names a480fe5); revision not built | `make views-base` | open for the revision |
+| Testbench, coverage, mutants, equivalence | every item | every item passed in the base; mutants 29 of 30 and 20 of 20 | sign-off, run of record | met |
+| TIMING_SEED load keeps `t_freq` | Arithmetic Specification, Timing NCO | the acquire run's timing_seed case passes; it fails on the RTL that cleared `t_freq` | testbench, run of record | met |
+| Core clock setup, slow corner | slack 0 or more | +0.203 ns (release 1.1: +0.141 ns) | sign-off slack, run of record | met |
+| Hold, every corner | slack 0 or more | +0.065 ns, fast corner | sign-off slack, run of record | met |
+| Clock-pin slew at the slow corner | tree target 0.15 ns | worst flop pin 0.065 ns | `scripts/clock_groups.tcl`, run of record | met |
+| Port-register window | 3% of the period (0.214 ns) | sign-off's clocks check passes; own script: worst port register -0.128 ns | sign-off, `scripts/clock_groups.tcl` | met |
+| IR drop, DRC, LVS, antennas, routing, electrical | clean, 3% drop | every item passed; IR 0.071% | sign-off, run of record | met |
+| Spare cells | pools beside every change, ACS pools within 40 um | 715 cells in 52 pools, every metric flop within 29.2 um of an ACS pool | `scripts/check_floorplan.py`, `scripts/scan_shift.py` | met |
+| Metal-only revision | sign-off at the base's targets, nothing added, moved or resized | 0 added, moved, resized or removed, 157 spares used; setup -1.838 ns; rtl check finds 72 registers of `u_llr_unit.transition` different; ACS loop box over its limit | sign-off, `scripts/eco_count.py --metal-only`, `scripts/check_floorplan.py` | open |
+| Hand-off views | both revisions | built and checked for both from the run of record (manifests name e7fdd05, the flow of the layouts) | `make views` | base met; revision carries its open items |
 
 ## Status
 
     SIGNOFF PASS leie_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN leie_demod_eco (not signed off): 28 passed; open: rtl, slack; not applicable: rebuilt, levels, faults, record
 
-Closed: the base of release 1.1 with spare cells is signed off; the rebuild
-difference of release 1.0 is explained and fixed (the tree stage sorted
-database handles, so it built other port leaves from the same placement);
-the slow-corner clock-pin slew holds the tree's target; the design review
-rows are brought to their state.
+Closed: a TIMING_SEED load keeps `t_freq`, and a testbench case shows it;
+`make signoff` gives a sign-off run `pass` only on a SIGNOFF PASS verdict;
+the base of release 1.2 is signed off with every own check passed.
 
-Open (in `signoff/pending`): the metal-only window-start revision. It stays
-metal-only, but missed setup on the forward ACS metric update in three
-attempts (best -0.514 ns), because each ACS pool holds one nand2 and one
-inverter where a changed metric bit takes an inverter and two nand2, and in
-the run of record its routing left one new antenna net, so no revision
-database, views or `--release` run exist for 1.1. The project's own
-`clock_groups` check fails by 12 and 22 ps on the run of record. Listed
-weaknesses carried from release 1.0: mutant survivor 3, the acquisition
-ACS's early leaf behind its gate. The metal-only revision's three attempts
-ran on a development base (commit f35cf53), not on the run of record's base.
+Open (in `signoff/pending`): the metal-only window-start revision. Its
+setup misses by 1.838 ns on the forward ACS metric update, because the ACS
+pools hold one nand2 and one inverter each and were placed before
+placement moved the metric flops, so the revision takes gates from pools
+far away; the revision's floorplan check fails on the same loop's box.
+Sign-off's rtl check finds 72 registers of `u_llr_unit.transition`
+different from the revision's RTL, although their logic on the revision's
+layout is the base's; the cause is not found. Listed weaknesses carried
+from earlier releases: mutant survivor 3 and the acquisition ACS's early
+leaf behind its gate.
 
 ## Tools
 
@@ -89,7 +91,8 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing what is missing. It runs the model's
-tests, the proofs that the carry-save ACS equals the frozen one, that the
+tests, the test of `scripts/signoff_verdict.py` on the logs of
+`tests/cases/verdict` (`make verdict-test`), the proofs that the carry-save ACS equals the frozen one, that the
 retimed ACS equals its base form in both directions and that the alpha
 normalization equals the form it replaced (`make acs-equivalence`), the
 phase-loop cycle count, the four-state reset check, the sign-off function
@@ -115,10 +118,18 @@ passed with an empty `HOME` in about 15 minutes on a 15-core machine.
     make eco-window     # the revision's metal-only ECO on the routed base's spares
 
 `make signoff` runs both revisions, base first (`signoff-base`, then
-`signoff-eco`). The stage stamps include the thread count: the run of record
-was made with `THREADS=12`. From synthesis to GDS the flow takes about 1 h
-40 min on 15 cores, the window-start revision about 25 minutes, and the two
-sign-off runs with the own checks about 35 minutes.
+`signoff-eco`), with the own checks and a `signoff run --record` of each.
+It prints its list, `build/own_checks.txt`, with one line for each check:
+`pass`, `FAIL`, or for a sign-off run whose verdict is SIGNOFF OPEN, `OPEN`
+(`scripts/signoff_verdict.py`; a sign-off run reads `pass` only on SIGNOFF
+PASS). A failing check does not stop the others. The target exits 0 only
+when every line reads `pass`, so a non-zero exit means that something is
+open or failed, and the list says what. A stage that fails stops the target
+before its checks. The stage stamps include the thread count: the run of
+record was made with `THREADS=12`. From synthesis to GDS the flow took about
+1 h on 15 cores in the run of record of release 1.2, the window-start
+revision about 20 minutes, and the two sign-off runs with the own checks
+about 20 minutes.
 
 `build/` holds every result and is not kept in the repository. The flow is
 described in the Implementation Flow document, and each run that decided
