@@ -394,7 +394,8 @@ empty build folder.
        frozen. The base passed sign-off with the spares in releases 1.1
        and 1.2. The revision stayed metal-only but is open: in release
        1.2 its setup misses by 1.838 ns and sign-off's rtl check fails on
-       72 LLR-unit registers (run record Release 1.2).
+       36 LLR-unit registers, whose base names the revision keeps (run
+       record Release 1.2).
    * - F4
      - The revision's gate at each changed metric bit of the forward ACS
        sits on the block's worst loop. A spare far from its flop adds

@@ -147,13 +147,19 @@ release 1.1's cause, made worse by the new placement. The fix belongs in the
 base's spare plan (more nand2 and inverters per ACS pool, placed after the
 flops are legalized) and was not made in this release.
 
-Sign-off's rtl check finds the next states of 72 registers of
-``u_llr_unit.transition`` different from the revision's RTL, and 36
-registers of the final netlist without a partner. The data cone and the
-clock gate's enable cone of ``transition[1][0]`` on the revision's final
-layout are cell for cell and net for net the base's, the base passes the
-same check, and ``llr_unit.sv`` is the same file in both revisions. The
-cause was not found. Both items stand in the pending list.
+Sign-off's rtl check finds 36 registers of ``u_llr_unit.transition`` in
+the revision's RTL different and 36 registers of the final netlist without a
+partner. The base's synthesis names words 1 to 3 of that array
+``transition[0][12]`` to ``transition[0][47]``, and the revision's own
+synthesis, on the spares' masters, names them ``transition[1][0]`` to
+``transition[3][11]`` as the RTL does (``build/*/synth/leie_demod.v``). The
+metal-only revision keeps the base's cells and names, and sign-off pairs
+registers by name. The data cone and the clock gate's enable cone of
+``transition[1][0]`` on the revision's final layout are cell for cell and net
+for net the base's, and the base passes the same check against the same
+``llr_unit.sv``. So the item is one of names, as far as these cones show,
+but the ECO does not rename the base's registers, and the item stands in the
+pending list.
 
 What was not done
 -----------------

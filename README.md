@@ -52,7 +52,7 @@ and ran the own checks and both sign-off runs.
 | Port-register window | 3% of the period (0.214 ns) | sign-off's clocks check passes; own script: worst port register -0.128 ns | sign-off, `scripts/clock_groups.tcl` | met |
 | IR drop, DRC, LVS, antennas, routing, electrical | clean, 3% drop | every item passed; IR 0.071% | sign-off, run of record | met |
 | Spare cells | pools beside every change, ACS pools within 40 um | 715 cells in 52 pools, every metric flop within 29.2 um of an ACS pool | `scripts/check_floorplan.py`, `scripts/scan_shift.py` | met |
-| Metal-only revision | sign-off at the base's targets, nothing added, moved or resized | 0 added, moved, resized or removed, 157 spares used; setup -1.838 ns; rtl check finds 72 registers of `u_llr_unit.transition` different; ACS loop box over its limit | sign-off, `scripts/eco_count.py --metal-only`, `scripts/check_floorplan.py` | open |
+| Metal-only revision | sign-off at the base's targets, nothing added, moved or resized | 0 added, moved, resized or removed, 157 spares used; setup -1.838 ns; rtl check pairs 36 registers of `u_llr_unit.transition` with nothing (base names kept); ACS loop box over its limit | sign-off, `scripts/eco_count.py --metal-only`, `scripts/check_floorplan.py` | open |
 | Hand-off views | both revisions | built and checked for both from the run of record (manifests name e7fdd05, the flow of the layouts) | `make views` | base met; revision carries its open items |
 
 ## Status
@@ -69,9 +69,10 @@ setup misses by 1.838 ns on the forward ACS metric update, because the ACS
 pools hold one nand2 and one inverter each and were placed before
 placement moved the metric flops, so the revision takes gates from pools
 far away; the revision's floorplan check fails on the same loop's box.
-Sign-off's rtl check finds 72 registers of `u_llr_unit.transition`
-different from the revision's RTL, although their logic on the revision's
-layout is the base's; the cause is not found. Listed weaknesses carried
+Sign-off's rtl check pairs registers by name and finds 36 registers of
+`u_llr_unit.transition` without a partner: the revision keeps the base
+synthesis's names for them, which differ from the revision's synthesis and
+RTL, while their logic on the revision's layout is the base's. Listed weaknesses carried
 from earlier releases: mutant survivor 3 and the acquisition ACS's early
 leaf behind its gate.
 
