@@ -167,4 +167,7 @@ What was not done
 The revision's spare plan was not changed, so its setup, rtl and floorplan
 items stay open. Hand-off views were built for both revisions from this
 run (``make views``, in a separate clone at commit e7fdd05); the revision's
-views carry its open items. ``signoff run --release`` ran on the base only.
+views carry its open items. ``signoff run --release`` ran on the base only,
+on the run of record's build folder at commit 6f1004f::
+
+    SIGNOFF PASS leie_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -60,6 +60,10 @@ and ran the own checks and both sign-off runs.
     SIGNOFF PASS leie_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN leie_demod_eco (not signed off): 28 passed; open: rtl, slack; not applicable: rebuilt, levels, faults, record
 
+`signoff run signoff/leie_demod.toml --release` on the run of record's base
+gave `SIGNOFF PASS leie_demod: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`.
+
 Closed: a TIMING_SEED load keeps `t_freq`, and a testbench case shows it;
 `make signoff` gives a sign-off run `pass` only on a SIGNOFF PASS verdict;
 the base of release 1.2 is signed off with every own check passed.
@@ -101,8 +105,9 @@ checks of both revisions (`signoff run signoff/leie_demod.toml --only
 lock,design,bench,coverage,mutants`, and design, bench, coverage and mutants
 of `signoff/leie_demod_eco.toml` on the patched sources), the flow through
 placement with the early sign-off run and the floorplan check, and the scan
-shift simulation. A clean clone of commit 66b1c9e (the code of commit 2d71d77)
-passed with an empty `HOME` in about 15 minutes on a 15-core machine.
+shift simulation. `.ci/run` on a clean clone of commit 488f25f (the code
+of release 1.2) passed with an empty `HOME` in about 15 minutes on a
+15-core machine.
 
 ## Building
 
