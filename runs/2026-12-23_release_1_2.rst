@@ -154,9 +154,10 @@ partner. The base's synthesis names words 1 to 3 of that array
 synthesis, on the spares' masters, names them ``transition[1][0]`` to
 ``transition[3][11]`` as the RTL does (``build/*/synth/leie_demod.v``). The
 metal-only revision keeps the base's cells and names, and sign-off pairs
-registers by name. The data cone and the clock gate's enable cone of
-``transition[1][0]`` on the revision's final layout are cell for cell and net
-for net the base's, and the base passes the same check against the same
+registers by name. On the revision's final layout the data cones of all
+192 ``transition`` registers, and the clock gate's enable cone of
+``transition[1][0]``, are cell for cell and net for net the base's (read
+with a script of the session, not kept in the flow), and the base passes the same check against the same
 ``llr_unit.sv``. So the item is one of names, as far as these cones show,
 but the ECO does not rename the base's registers, and the item stands in the
 pending list.
