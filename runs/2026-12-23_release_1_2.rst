@@ -35,8 +35,8 @@ part of ``make ci``, runs it on the logs of ``tests/cases/verdict``; with
 OPEN counted as a pass it fails (``verdict open.log exit 0: pass, expected
 OPEN``).
 
-Two more faults showed up in the run of record and were fixed between its
-two ``make signoff`` calls:
+Two more faults showed up in the development run and were fixed between its
+first two ``make signoff`` calls:
 
 - The floorplan check cut the forward ACS metric register into groups again
   on the checked database and matched them to the pools by index. Placement
@@ -55,8 +55,20 @@ two ``make signoff`` calls:
 Run of record
 -------------
 
-``make signoff THREADS=12`` in a clean clone from an empty build folder,
-started at commit 47a7661. The checkout moved to commit b1e2ab3 and then
+The run of record is one call of ``make signoff THREADS=12`` in a clean
+clone of commit 2b39333 from an empty build folder (1 h 20 min). Its
+synthesis, placement, tree, global-route and both final databases are
+byte-identical with those of the development run below, and its list,
+verdicts and ``runs/signoff.csv`` are the same::
+
+    loop_cycles pass, reset_x pass, acs_equivalence pass, acs_retime_equivalence pass,
+    alpha_equivalence pass, scan_shift pass, floorplan pass, clock_groups pass,
+    trunk_current pass, signoff_base pass, eco_scan_shift pass, eco_floorplan FAIL,
+    eco_count pass, signoff_eco OPEN
+    make: *** [Makefile:255: signoff] Error 1
+
+The development run was ``make signoff THREADS=12`` in a clean clone from an
+empty build folder, started at commit 47a7661. The checkout moved to commit b1e2ab3 and then
 30df733 while the layout stages ran. Those commits change documents, the
 model, the testbench and ``flow/eco_metal.tcl``, which no base stage reads,
 so every base stage ran the files it would have run at 30df733. That first
@@ -66,14 +78,8 @@ moved to e7fdd05 and ``make signoff THREADS=12`` ran again. Every base stage
 matched its stamp and was kept, the own checks and the base's sign-off ran
 again, and the revision's stages ran from its ECO. A third call at commit
 6f1004f, which changes only the pending list, kept every stage of both
-revisions and ran the own checks and both sign-off runs again. Its list
-and exit status are the record::
-
-    loop_cycles pass, reset_x pass, acs_equivalence pass, acs_retime_equivalence pass,
-    alpha_equivalence pass, scan_shift pass, floorplan pass, clock_groups pass,
-    trunk_current pass, signoff_base pass, eco_scan_shift pass, eco_floorplan FAIL,
-    eco_count pass, signoff_eco OPEN
-    make: *** [Makefile:255: signoff] Error 1
+revisions and ran the own checks and both sign-off runs again, with the
+same list as the run of record. The figures below hold for both::
 
     SIGNOFF PASS leie_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -169,6 +175,6 @@ The revision's spare plan was not changed, so its setup, rtl and floorplan
 items stay open. Hand-off views were built for both revisions from this
 run (``make views``, in a separate clone at commit e7fdd05); the revision's
 views carry its open items. ``signoff run --release`` ran on the base only,
-on the run of record's build folder at commit 6f1004f::
+on the development run's build folder at commit 6f1004f::
 
     SIGNOFF PASS leie_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -117,7 +117,7 @@ rel 1.2 record, tree            clock tree       -0.356   -11.076   +0.041      
 rel 1.2 record, grt             global route     -0.510   -37.049   +0.040        0        not run   n/a             1.1: -0.475, -40.727
 rel 1.2 record, routed          detailed route   +0.039   0         -0.207        n/a      0         n/a             extracted, before the routed ECO
 rel 1.2 record, final           final            +0.039   0         +0.044        0        0         n/a             routed ECO
-rel 1.2 record, sign-off        sign-off         +0.203   0         +0.065        0        0         740,863         6f1004f, base SIGNOFF PASS
+rel 1.2 record, sign-off        sign-off         +0.203   0         +0.065        0        0         740,863         2b39333, base SIGNOFF PASS
 rel 1.2 revision, sign-off      sign-off         -1.838   -2.084    +0.065        0        0         740,863         metal-only, SIGNOFF OPEN (slack, rtl)
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 

@@ -13,7 +13,7 @@ LLR reorder buffer).
 
 ![Routed design](runs/leie_demod_route.png)
 
-*Final layout of the base of release 1.2 (run of record, commit 6f1004f):
+*Final layout of the base of release 1.2 (run of record, commit 2b39333):
 the front end in the west band, the four macro strips with their channels,
 the keep-out in the northeast corner. The base carries 715 spare cells in
 52 pools for a metal-only revision.*
@@ -24,7 +24,7 @@ the keep-out in the northeast corner. The base carries 715 spare cells in
 |---|---|---|---|---|---|---|---|
 | 1.0 | 2d71d77 | `make signoff THREADS=12`, stages reused from another clone | SIGNOFF PASS | SIGNOFF PASS (placement ECO) | +0.181 / +0.163 ns | +0.063 / +0.062 ns | 121.97 mW |
 | 1.1 | a480fe5 | `make signoff THREADS=12` from an empty build folder | SIGNOFF PASS | not signed off (metal-only ECO stopped) | +0.141 ns / not reached | +0.068 ns / not reached | 123.62 mW |
-| 1.2 | 6f1004f | `make signoff THREADS=12` from an empty build folder, called three times | SIGNOFF PASS | SIGNOFF OPEN (metal-only ECO: slack, rtl) | +0.203 / -1.838 ns | +0.065 / +0.065 ns | 123.48 mW |
+| 1.2 | 2b39333 | `make signoff THREADS=12` from an empty build folder, one call | SIGNOFF PASS | SIGNOFF OPEN (metal-only ECO: slack, rtl) | +0.203 / -1.838 ns | +0.065 / +0.065 ns | 123.48 mW |
 
 Release 1.2 keeps the timing-loop integrator `t_freq` at a TIMING_SEED load,
 as the Arithmetic and Interface Specifications ask; the RTL of 1.0 and 1.1
@@ -35,11 +35,12 @@ the RTL that cleared `t_freq`.
 ## Targets
 
 Figures from the run of record of release 1.2 (run record "Release 1.2";
-figures in `runs/signoff.csv`). `make signoff THREADS=12` started in a clean
-clone from an empty build folder at commit 47a7661 and built both layouts.
-Commits up to 6f1004f that change no base stage's input were pulled in
-between its three calls, and the last call, at 6f1004f, kept every stage
-and ran the own checks and both sign-off runs.
+figures in `runs/signoff.csv`): one call of `make signoff THREADS=12` in a
+clean clone of commit 2b39333 from an empty build folder, which built both
+layouts, ran every own check and both sign-off runs in 1 h 20 min, and
+exited 2 on the revision's open items. Every database it made, from
+synthesis to both final layouts, is byte-identical with those of the
+development run described in the run record.
 
 | Target | Specification | Measured | Run or check | State |
 |---|---|---|---|---|
