@@ -54,15 +54,15 @@ development run described in the run record.
 | IR drop, DRC, LVS, antennas, routing, electrical | clean, 3% drop | every item passed; IR 0.071% | sign-off, run of record | met |
 | Spare cells | pools beside every change, ACS pools within 40 um | 715 cells in 52 pools, every metric flop within 29.2 um of an ACS pool | `scripts/check_floorplan.py`, `scripts/scan_shift.py` | met |
 | Metal-only revision | sign-off at the base's targets, nothing added, moved or resized | 0 added, moved, resized or removed, 157 spares used; setup -1.838 ns; rtl check pairs 36 registers of `u_llr_unit.transition` with nothing (base names kept); ACS loop box over its limit | sign-off, `scripts/eco_count.py --metal-only`, `scripts/check_floorplan.py` | open |
-| Hand-off views | both revisions | built and checked for both from the run of record (manifests name e7fdd05, the flow of the layouts) | `make views` | base met; revision carries its open items |
+| Hand-off views | both revisions | built and checked for both from the development run's final databases, byte-identical with the run of record's (manifests name e7fdd05, the flow of the layouts) | `make views` | base met; revision carries its open items |
 
 ## Status
 
     SIGNOFF PASS leie_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN leie_demod_eco (not signed off): 28 passed; open: rtl, slack; not applicable: rebuilt, levels, faults, record
 
-`signoff run signoff/leie_demod.toml --release` on the run of record's base
-gave `SIGNOFF PASS leie_demod: 30 passed; not applicable: frozen, rebuilt,
+`signoff run signoff/leie_demod.toml --release` on the development run's
+base (byte-identical with the run of record's) gave `SIGNOFF PASS leie_demod: 30 passed; not applicable: frozen, rebuilt,
 levels, faults`.
 
 Closed: a TIMING_SEED load keeps `t_freq`, and a testbench case shows it;
@@ -77,8 +77,8 @@ far away; the revision's floorplan check fails on the same loop's box.
 Sign-off's rtl check pairs registers by name and finds 36 registers of
 `u_llr_unit.transition` without a partner: the revision keeps the base
 synthesis's names for them, which differ from the revision's synthesis and
-RTL, while their logic on the revision's layout is the base's. Listed weaknesses carried
-from earlier releases: mutant survivor 3 and the acquisition ACS's early
+RTL, while their logic on the revision's layout is the base's. Listed
+weaknesses carried from earlier releases: mutant survivor 3 and the acquisition ACS's early
 leaf behind its gate.
 
 ## Tools
