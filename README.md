@@ -106,9 +106,9 @@ checks of both revisions (`signoff run signoff/leie_demod.toml --only
 lock,design,bench,coverage,mutants`, and design, bench, coverage and mutants
 of `signoff/leie_demod_eco.toml` on the patched sources), the flow through
 placement with the early sign-off run and the floorplan check, and the scan
-shift simulation. `.ci/run` on a clean clone of commit 488f25f (the code
-of release 1.2) passed with an empty `HOME` in about 15 minutes on a
-15-core machine.
+shift simulation. `.ci/run` on clean clones of commits 488f25f and 96c976d
+(the code of release 1.2) passed with an empty `HOME` in 10 to 15 minutes
+on a 15-core machine.
 
 ## Building
 
