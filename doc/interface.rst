@@ -282,7 +282,8 @@ from the old tau.
 
 The core loads a write within 1 us of the ``apb_clk`` edge that completes
 it on APB, unless a reset intervenes, and never before that edge. At the
-ports an idle crossing loads the write 49 to 55 ns after that edge. The
+ports an idle crossing loads the write one ``apb_clk`` cycle and four to five
+``clk`` cycles after that edge (48.6 to 55.7 ns at the rated clocks). The
 first transfer after a core reset, or after an APB reset that cut it short,
 is loaded within 1 us of the later of the two reset releases.
 
