@@ -265,6 +265,8 @@ The second session draws the ACS units together, repairs and legalizes:
    the placed database overflowing after 30 and more extra iterations. Clear
    of the fences at 0.55 it is 750 x 179 um, and the probe routed without
    overflow (run record "ACS boxes clear of the pin rows").
+#. The spare pools of ``flow/spares.tcl`` other than the forward ACS's are
+   inserted and held FIRM (Design Plan, section Spare cells).
 #. Every member of a pin-row fence is moved inside its fence, and each
    capture flop to the point of the fence nearest the SRAM output that it
    registers. Global placement does not hold region members, and 69 of 424
@@ -293,7 +295,12 @@ The second session draws the ACS units together, repairs and legalizes:
    stage took 0.6 to 1.1 ns. The delay cells stay out too, so that only hold
    repair can use them. Repair skips nets under case analysis, so
    ``test_mode`` and ``scan_en`` are freed for it and held at 0 again after.
-#. Detailed placement, then ``repair_timing -setup``.
+#. Detailed placement. The forward ACS's spare pools are then inserted at
+   the middle of each one or two legalized metric flops and legalized in,
+   and ``repair_timing -setup`` works on the result. Inserted after the last
+   legalization instead, they displaced the loop's logic with no repair to
+   follow, and the forward loop read -0.33 ns at placement against
+   -0.12 ns on release 1.2's pools (run record Release 1.3).
 #. ``repair_timing`` can leave chains of single-load ``rebuffer*`` cells on a
    path and then give up on it. Every rebuffer cell driven by another one
    through a single-load net is removed, and ``repair_timing`` runs once more.
@@ -717,8 +724,19 @@ comparison of the two netlists fails because ABC restructures the logic. So
 both netlists are simulated with 5,120 shared random patterns, and nets with
 equal values are matched. With the new registers held at 0 the new netlist
 must behave like the base, which finds the existing nets where the change
-enters. Each of those gets a copy of its new gate, and the rest of the
-change is copied back to nets that already exist. The free spares stay out
+enters. Each of those gets one spare gate where one serves, and a copy of
+its new gate otherwise, and the rest of the change is copied back to nets
+that already exist. The one gate may read the inputs of the base's gate at
+that net, the net itself and the new netlist's changed nets up to three
+gates before it, and computes the new function on the simulation words; the
+gate with the fewest inputs from the new netlist wins, then the one with the
+fewest inputs. The new netlist is mapped for delay on its own, and a copy of
+it rebuilt the forward ACS's metric update behind the late result: where the
+window's restart sets a metric bit, the base's nor2 of restart and update
+became an inverter, two nand2 and more, where one ``o21ai`` over the same two
+nets and the restart does (run record Release 1.3). The substitutions are
+applied nearest the registers first, so that a gate reads the nets before
+it as they stay. The free spares stay out
 of the database's netlist while it is compared. After the patch the whole
 database is simulated again, and any endpoint that differs from the new
 netlist stops the stage.
@@ -842,6 +860,11 @@ spare pools at target          every cell of a pool within 100 um (Manhattan) of
 spare ACS reach                every forward ACS metric flop within ``SPARE_ACS_REACH``
                                (Manhattan) of the middle of an acs pool, with at most
                                ``SPARE_ACS_GROUP`` flops a pool
+spare metric update            every forward ACS metric flop with its own share of
+                               ``SPARE_ACS_NEED`` (an o21ai, two nand2 and an inverter)
+                               among the spare cells of any pool within
+                               ``SPARE_ACS_REACH`` of it, cell centre to cell centre, no
+                               spare counted twice
 ============================== ============================================================
 
 The loop slack comes from ``place/acs_loops.rpt``, which the placement stage
@@ -850,11 +873,11 @@ reported there, because sign-off judges setup on the routed design.
 
 The spare checks read their settings from ``flow/spares.tcl`` and find each
 pool's target as that script does, on the registers of the database being
-checked. The forward ACS pools are the exception. Placement moves the metric
-flops after their pools are placed, so cutting the register again on the
-checked database can give other groups than the flow's (on the placement of
-the run of record of release 1.2, a flop stood 92.6 um from the pool of its
-index and 29.2 um from the nearest pool with room). The check therefore assigns each metric flop to a pool, at
+checked. The forward ACS pools are the exception. Setup repair, the tree and
+the ECOs move the metric flops after their pools are placed, so cutting the
+register again on the checked database can give other groups than the flow's
+(on release 1.2's placement, whose pools stood where the flops were before
+legalization, a flop stood 92.6 um from the pool of its index). The check therefore assigns each metric flop to a pool, at
 most ``SPARE_ACS_GROUP`` flops a pool, so that the farthest flop is as near
 as it can be, which is how a metal fix takes its spares. An acs pool's
 target is the middle of its flops, or the nearest metric flop for a pool
@@ -862,7 +885,16 @@ that is given none. A table gives each pool's cells by kind,
 its ties (low and high), the distance from its target to its farthest cell,
 and for an acs pool the distance to its farthest metric flop. Totals by
 master (against the kits) and by region follow. A database without spare
-cells fails, because the base must carry them. A used spare keeps its name,
+cells fails, because the base must carry them.
+
+The pool check alone passed on release 1.2's base, while each of its acs
+pools held one nand2 and one inverter for up to two metric flops and the
+window-start revision took gates up to 1 mm away. ``spare metric update``
+counts the gates themselves: each metric flop needs its share of the
+metric-update gates (``SPARE_ACS_NEED``) among spares within reach, matched
+so that no spare serves two flops and the farthest pair is as near as it
+can be. On release 1.2's final base it fails (36 of 96 nand2 and 36 of 48
+inverters within reach). A used spare keeps its name,
 master and place, so the same checks apply to the revision's database.
 
 Clock groups

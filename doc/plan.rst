@@ -723,7 +723,7 @@ nor2, mux2 and a few nand3, nand4, nor3, nor4, nand3b and nor2b), 7 delay
 cells and 7 buffers for hold and slew, and 12 antenna diodes. The spares
 hold only seven gate kinds, so the three- and four-input gates of that list
 become two or three cells each, and the revision needs about 110 gates. The
-plan provides nearly four times that, most of it at the forward ACS, so the
+plan provides more than five times that, most of it at the forward ACS, so the
 revision leaves room for a second fix of about its own size. A metal-only change can add no tie cell, hold or
 repair buffer or antenna diode, so the mix carries those too.
 
@@ -731,13 +731,13 @@ repair buffer or antenna diode, so the mix carries those too.
 Spare                        Count Use
 ============================ ===== =============================================
 ``sg13g2_sdfrbpq_1``         36    flops, 4 of them on ``apb_clk`` gates
-two- to three-input gates    406   nand2 82, inv 82, nor2 57, a21oi 57, o21ai
-                                   57, mux2 54, a22oi 17
+one- to three-input gates    598   nand2 178, inv 114, nor2 57, a21oi 89, o21ai
+                                   89, mux2 54, a22oi 17
 ``sg13g2_dlygate4sd3_1``     39    hold
 ``sg13g2_buf_2/4/8``         35    slew and long wires (8, 15, 12)
 ``sg13g2_antennanp``         32    antennas on new routes
-``sg13g2_tielo/tiehi``       167   tie the spares' inputs (147, 20)
-total                        715
+``sg13g2_tielo/tiehi``       231   tie the spares' inputs (211, 20)
+total                        971
 ============================ ===== =============================================
 
 Each pool stands beside a place where the revision lands. Its place is the
@@ -755,7 +755,7 @@ Pool              Kit     Flops Gates Placed at the middle of
 ``config_core``   small   2     9     ``cfg_valid``, ``cfg_load``, ``config_take``
 ``control``       apb     2     10    ``reg_phase_loop`` (``CTRL`` write gate)
 ``held_bus``      apb     2     10    ``held_config`` (held-bus gate)
-``acs_fwd_0-31``  acs     0     6     one or two metric flops of the forward ACS
+``acs_fwd_0-31``  acs     0     11    one or two legalized metric flops of the forward ACS
 12 clusters       general 1     8     west band and channels C1 to C3
 ================= ======= ===== ===== ============================================
 
@@ -768,26 +768,33 @@ a half and four fifths of the core's height (west band, C1, C2 and C3 channel
 centres) and at 40%, 62% and 84% of its width in the channels, so no place
 of the core is more than about 250 um from a cluster.
 
-The forward ACS loop is the block's worst path, and the revision adds a gate
-at the input of every metric bit whose start value becomes the window's
-restart. The late ACS result then runs to the spare and back to the flop.
+The forward ACS loop is the block's worst path, and the revision changes the
+input of every metric bit whose start value becomes the window's restart
+(bits 10 and 11 of states 1 to 3, which the floor value sets): each takes an
+``o21ai`` over the base's gate's two nets and the restart, or, built from a
+copy of the revision's own netlist, an inverter and two nand2 (release 1.1).
+The late ACS result then runs to the spare and back to the flop.
 At the slow corner a nand2 or mux2 takes about 4.3 ns/pF and an a21oi or
 o21ai about 10 ns/pF, and a signal wire carries 0.17 fF/um, so the detour
 costs about 2.5 ps for each um of distance between flop and spare. We keep
 half of the loop's 0.18 ns of slack at sign-off (release 1.0) for the
 revision's gates, which leaves 0.1 ns for the detour, or 40 um
-(``SPARE_ACS_REACH``). A pool of six gates at the middle of every two metric
-flops, cut by place, keeps each flop within that distance, and the
-floorplan check holds every metric flop to it, with at most two flops a
-pool (29.2 um at worst on the placed base of release 1.2). Legalization and
-repair move the metric flops after their pools are fixed, so a pool can end
-up far from the flops it was placed for.
-Groups of three left six flops 41 to 55 um from their pool. The ACS pools
-take one row each, to cut into the loop's placement as little as possible.
+(``SPARE_ACS_REACH``). A pool of eleven gates at the middle of every one or
+two metric flops, cut by their place after the first legalization, holds two
+``o21ai``, four nand2 and two inverters, a share of each for both flops
+(``SPARE_ACS_NEED``), and the floorplan check holds every metric flop to
+its pool and to its share of those gates within that distance. Groups of
+three left six flops 41 to 55 um from their pool. Release 1.2 placed the
+pools, one nand2 and one inverter each, where the flops stood before
+legalization; legalization and repair moved the flops, one pool ended
+88.6 um from the nearest metric flop, and the revision took gates up to
+1 mm away. The ACS pools take two rows each, about 21 um wide.
 
 The pools are inserted by ``flow/spares.tcl`` in the placement stage, after
-the ACS clusters are drawn and before legalization, repair and the tree.
-Each pool's cells fill a block of three rows, as near its place as the rows,
+the ACS clusters are drawn and before legalization, repair and the tree; the
+forward ACS pools come after the first legalization and before setup
+repair.
+Each pool's cells fill a block of three rows (two for an acs pool), as near its place as the rows,
 the macros' halos, the pin-row fences and the blockages allow, and are fixed
 there. Gate and diode inputs are tied low, flop data inputs low and flop
 resets high, at most eight inputs on a tie cell, and gate outputs stay open. Each spare

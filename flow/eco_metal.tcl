@@ -244,9 +244,10 @@ while {[llength $waiting]} {
 }
 
 # Patch
-# Changes enter the base logic at the substituted nets, the new flops get
-# their cones, and any endpoint that still differs is rewired to a copy of
-# its cone.
+# Changes enter the base logic at the substituted nets, each by one spare
+# gate over the base's nets where one serves and by a copy of the new gate
+# otherwise, the new flops get their cones, and any endpoint that still
+# differs is rewired to a copy of its cone.
 lassign [plan_substitutions $changed] substitutions cone
 apply_substitutions $substitutions $cone
 foreach name $added {
@@ -639,6 +640,9 @@ foreach spare $spare_cells {
     }
 }
 
+# Array flops by the new netlist's names, for sign-off's pairing with the RTL
+puts "register array flops given the new netlist's names: [rename_register_words]"
+
 write_db $out/$top.odb
 write_verilog $out/$top.v
 
@@ -651,6 +655,7 @@ set report [open $out/eco_metal.rpt w]
 puts $report "changed endpoints        [llength $changed]"
 puts $report "new registers            [llength $added]"
 puts $report "substituted nets         [llength $substitutions]"
+puts $report "of them by one spare gate $::rewrites"
 puts $report "cells left dead          [llength $::eco_dead]"
 puts $report "spare flops used         [llength $flop_table]"
 puts $report "spare cells used         [expr {[llength $spare_table] + [llength $flop_table] + [llength $diode_table]}]"
@@ -677,10 +682,13 @@ foreach row $diode_table {
 puts $report ""
 puts $report "dead cells, inputs tied: $::eco_dead"
 puts $report ""
-puts $report "substitutions"
+puts $report "substitutions (the new netlist's gate, or the one spare gate that replaced its copy)"
 foreach substitution $substitutions {
     lassign $substitution net roots
-    puts $report "  [lindex $::new_cell([lindex $::new_driver($net) 0]) 0] for [dict keys $roots]"
+    foreach root [dict keys $roots] {
+        set gate [expr {[dict exists $::rewrite_gates $root] ? "one [dict get $::rewrite_gates $root]" : [lindex $::new_cell([lindex $::new_driver($net) 0]) 0]}]
+        puts $report "  $gate for $root"
+    }
 }
 close $report
 puts [exec cat $out/eco_metal.rpt]

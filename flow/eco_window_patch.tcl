@@ -220,12 +220,16 @@ proc load_db_netlist {} {
 # Register arrays in words
 # Yosys maps a register array such as the LLR unit's transition sums to
 # flops named ARRAY[word][bit], and its port sharing may widen the words: the
-# base's 16 words of 12 bits came out of the patched synthesis as 4 words of
-# 48 bits, the same 192 flops under other names. Where both netlists hold an
+# base's synthesis named the sums as 4 words of 48 bits and the patched
+# synthesis as 16 words of 12 bits, the same 192 flops under other names. Where both netlists hold an
 # array with the same number of flops in full words of another width, the
 # new netlist's flops take the database's names by their place in the array,
 # word times width plus bit. The simulation words check the result: a wrong
 # order would show as changed endpoints on every reader of the array.
+# Sign-off reads the revision's RTL the same way and pairs its registers
+# with the layout's by name, so once the patch is checked the database's
+# flops take the new netlist's names (rename_register_words). Nothing else
+# of them changes: place, master and pins stay the base's.
 proc array_flops {names} {
     set arrays [dict create]
     foreach name $names {
@@ -284,6 +288,7 @@ proc match_register_words {} {
         }
         foreach {old new} $moves {
             unset ::new_cell($old)
+            lappend ::register_renames $new $old
         }
         foreach {old new} $moves {
             set ::new_cell($new) $cell($new)
@@ -297,6 +302,30 @@ proc match_register_words {} {
         incr renamed [llength $members]
     }
     return $renamed
+}
+
+# The database's array flops take the new netlist's names, in two steps so
+# that no name is taken twice on the way
+set ::register_renames {}
+proc rename_register_words {} {
+    set block [ord::get_db_block]
+    set pairs {}
+    foreach {db_name new_name} $::register_renames {
+        if {$db_name eq $new_name} continue
+        set inst [$block findInst $db_name]
+        if {$inst eq "NULL"} {
+            error "register $db_name is not in the database"
+        }
+        $inst rename ${db_name}_eco_rename
+        lappend pairs $inst $new_name
+    }
+    foreach {inst new_name} $pairs {
+        if {[$block findInst $new_name] ne "NULL"} {
+            error "register name $new_name is taken"
+        }
+        $inst rename $new_name
+    }
+    return [expr {[llength $pairs] / 2}]
 }
 
 # Word of a net on one side, new or db
@@ -746,7 +775,184 @@ proc complement_master {master} {
     return ""
 }
 
+# One-gate rewrite
+# A substituted net whose new function is one spare gate over the inputs of
+# its base gate, the base net itself and the revision's nets near it takes
+# that gate, in place of a copy of the new netlist's gates. The new netlist
+# is mapped for delay on its own, and a copy of it rebuilt the forward ACS's
+# metric update behind the late result: where the window's restart sets a
+# metric bit, the base's nor2 of restart and update became an inverter, two
+# nand2 and more, where one o21ai over the same two nets and the restart
+# does. The gates are tried by fewest inputs from the revision, then fewest
+# inputs; the simulation words decide, and the endpoint check after the
+# patch judges the result as any other.
+set REWRITE_DEPTH 3
+set REWRITE_MAX_INPUTS 3
+
+# Nets of the new netlist within depth of a net's driver whose word the new
+# registers change
+proc rewrite_new_nets {net depth} {
+    set found {}
+    set frontier [list $net]
+    for {set level 0} {$level < $depth} {incr level} {
+        set next {}
+        foreach current $frontier {
+            if {![info exists ::new_driver($current)]} continue
+            lassign $::new_driver($current) inst pin
+            if {$inst eq "port" || [info exists ::new_register($inst)]} continue
+            lassign $::new_cell($inst) master pins
+            if {[cell_kind $master] ne "logic"} continue
+            foreach argument [dict get $::cell_arguments $master $pin] {
+                set input [dict get $pins $argument]
+                if {$input in $found || [net_value new $input] == [new_base_value $input]} continue
+                lappend found $input
+                lappend next $input
+            }
+        }
+        set frontier $next
+    }
+    return $found
+}
+
+# Spare logic masters of one output and at most REWRITE_MAX_INPUTS inputs
+proc rewrite_masters {} {
+    set masters {}
+    foreach master [lsort [dict keys $::spare_masters]] {
+        if {[cell_kind $master] ne "logic" || [is_buffer $master] || ![dict exists $::cell_arguments $master]} continue
+        if {[dict size [dict get $::cell_arguments $master]] != 1} continue
+        set arguments [lindex [dict values [dict get $::cell_arguments $master]] 0]
+        if {[llength $arguments] == 0 || [llength $arguments] > $::REWRITE_MAX_INPUTS} continue
+        lappend masters $master
+    }
+    return $masters
+}
+
+# Ordered choices of count distinct items
+proc rewrite_tuples {items count} {
+    if {$count == 0} {
+        return [list {}]
+    }
+    set tuples {}
+    foreach item $items {
+        foreach rest [rewrite_tuples [lsearch -all -inline -not -exact $items $item] [expr {$count - 1}]] {
+            lappend tuples [concat [list $item] $rest]
+        }
+    }
+    return $tuples
+}
+
+# Word of a database net as it is wired now. A net in the fan-out of an
+# applied substitution has left the index, and its word is worked out again
+# from its driver; every other net keeps the word that the index holds.
+proc db_word_now {name} {
+    if {[info exists ::now_words($name)]} {
+        return $::now_words($name)
+    }
+    if {![info exists ::db_tainted($name)] && [info exists ::db_value($name)]} {
+        return $::db_value($name)
+    }
+    set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
+    if {$driver eq "NULL"} {
+        return [set ::now_words($name) [net_value db $name]]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$driver getMTerm] getName]
+    if {[cell_kind $master] ne "logic"} {
+        return [set ::now_words($name) [net_value db $name]]
+    }
+    set words {}
+    foreach argument [dict get $::cell_arguments $master $pin] {
+        lappend words [db_word_now [[[$inst findITerm $argument] getNet] getName]]
+    }
+    return [set ::now_words($name) [apply [dict get $::cell_lambdas $master $pin] {*}$words]]
+}
+
+# Logic depth of a database net from the registers and ports, on the
+# netlist as loaded
+proc db_depth {name} {
+    if {[info exists ::db_depths($name)]} {
+        return $::db_depths($name)
+    }
+    set depth 0
+    if {[info exists ::db_driver($name)]} {
+        set inst [lindex $::db_driver($name) 0]
+        if {$inst ne "port"} {
+            lassign $::db_cell($inst) master pins
+            if {[cell_kind $master] eq "logic"} {
+                dict for {pin input} $pins {
+                    if {$input ne $name && [info exists ::db_driver($input)]} {
+                        set depth [expr {max($depth, [db_depth $input] + 1)}]
+                    }
+                }
+            }
+        }
+    }
+    return [set ::db_depths($name) $depth]
+}
+
+# The gate: {master {pin source ...}} with each source {db NET} or {new NET},
+# or "" where no spare gate computes the word
+proc rewrite_gate {net value root whole} {
+    set block [ord::get_db_block]
+    set candidates {}
+    set words [dict create]
+    set old [[$block findNet $root] getFirstOutput]
+    set inputs {}
+    if {!$whole && ![info exists ::db_tainted($root)]} {
+        lappend inputs $root
+    }
+    foreach iterm [[$old getInst] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        lappend inputs [[$iterm getNet] getName]
+    }
+    array unset ::now_words
+    foreach name [lsort -unique $inputs] {
+        if {[[$block findNet $name] getSigType] in {CLOCK POWER GROUND}} continue
+        lappend candidates [list db $name]
+        dict set words [list db $name] [db_word_now $name]
+    }
+    foreach name [rewrite_new_nets $net $::REWRITE_DEPTH] {
+        lappend candidates [list new $name]
+        dict set words [list new $name] [net_value new $name]
+    }
+    set best ""
+    foreach master $::rewrite_masters {
+        set pin [lindex [dict keys [dict get $::cell_arguments $master]] 0]
+        set arguments [dict get $::cell_arguments $master $pin]
+        set lambda [dict get $::cell_lambdas $master $pin]
+        foreach tuple [rewrite_tuples $candidates [llength $arguments]] {
+            set result [apply $lambda {*}[lmap source $tuple {dict get $words $source}]]
+            if {$result != $value} continue
+            set cost [list [llength [lsearch -all -index 0 $tuple new]] [llength $arguments]]
+            if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0]
+                || ([lindex $cost 0] == [lindex $best 0 0] && [lindex $cost 1] < [lindex $best 0 1])} {
+                set connections {}
+                foreach argument $arguments source $tuple {
+                    lappend connections $argument $source
+                }
+                set best [list $cost $master $connections]
+            }
+        }
+    }
+    return [expr {$best eq "" ? "" : [lrange $best 1 end]}]
+}
+
 proc apply_substitutions {substitutions cone} {
+    set ::rewrite_masters [rewrite_masters]
+    set ::rewrites 0
+    set ::rewrite_gates [dict create]
+    # Substitutions nearest the registers first, so that a rewrite reads the
+    # nets before it as they will stay
+    set ordered {}
+    foreach substitution $substitutions {
+        set depth 0
+        dict for {root inverted} [lindex $substitution 1] {
+            set depth [expr {max($depth, [db_depth $root])}]
+        }
+        lappend ordered [list $depth $substitution]
+    }
+    set substitutions [lmap entry [lsort -integer -index 0 $ordered] {lindex $entry 1}]
     set block [ord::get_db_block]
     # Every net that a substitution will change leaves the index first, so
     # that no copy reads one by its base word before a later substitution
@@ -784,6 +990,9 @@ proc apply_substitutions {substitutions cone} {
             # driver moves to a net of its own, which the new gate may read.
             set value [expr {$inverted ? [net_value new $net] ^ $::sim_mask : [net_value new $net]}]
             set whole [expr {[llength $inside] == [llength $loads] && [llength $inside] > $::CTS_CLUSTER_SIZE}]
+            # One spare gate over the base gate's nets where it serves, chosen
+            # while the base gate still drives the root
+            set rewrite [rewrite_gate $net $value $root $whole]
             if {$whole} {
                 set old_value [net_value db $root]
                 foreach member $tree {
@@ -796,21 +1005,41 @@ proc apply_substitutions {substitutions cone} {
                 lappend ::sweep_nets [$kept getName]
             }
 
-            # The new gate, or its complement where the database net is inverted
-            set copy_master [expr {$inverted ? [complement_master $master] : $master}]
-            set copy [create_inst [expr {$copy_master eq "" ? $master : $copy_master}] [new_name cell] $place]
-            set output [create_net [new_name net]]
-            [$copy getFirstOutput] connect $output
-            dict for {input source} $pins {
-                if {$input ne $pin} {
-                    [$copy findITerm $input] connect [db_net_for $source $place]
-                }
-            }
-            if {$inverted && $copy_master eq ""} {
-                set inverter [create_inst $::ECO_INVERTER [new_name cell] $place]
-                [$inverter findITerm A] connect $output
+            if {$rewrite ne ""} {
+                # One spare gate
+                lassign $rewrite gate_master connections
+                set copy_master $gate_master
+                set copy [create_inst $gate_master [new_name cell] $place]
                 set output [create_net [new_name net]]
-                [$inverter findITerm Y] connect $output
+                [$copy getFirstOutput] connect $output
+                foreach {input source} $connections {
+                    lassign $source side source_net
+                    if {$side eq "db"} {
+                        [$copy findITerm $input] connect [$block findNet $source_net]
+                    } else {
+                        [$copy findITerm $input] connect [db_net_for $source_net $place]
+                    }
+                }
+                puts "rewrite: $gate_master for $root ([join $connections { }])"
+                incr ::rewrites
+                dict set ::rewrite_gates $root $gate_master
+            } else {
+                # The new gate, or its complement where the database net is inverted
+                set copy_master [expr {$inverted ? [complement_master $master] : $master}]
+                set copy [create_inst [expr {$copy_master eq "" ? $master : $copy_master}] [new_name cell] $place]
+                set output [create_net [new_name net]]
+                [$copy getFirstOutput] connect $output
+                dict for {input source} $pins {
+                    if {$input ne $pin} {
+                        [$copy findITerm $input] connect [db_net_for $source $place]
+                    }
+                }
+                if {$inverted && $copy_master eq ""} {
+                    set inverter [create_inst $::ECO_INVERTER [new_name cell] $place]
+                    [$inverter findITerm A] connect $output
+                    set output [create_net [new_name net]]
+                    [$inverter findITerm Y] connect $output
+                }
             }
 
             if {$whole} {

@@ -16,7 +16,8 @@ if {$ACS_CLUSTER_DENSITY > 0} {
 }
 
 # Spare cells, fixed beside the places of the window-start revision and over
-# the channels, before legalization and the clock tree
+# the channels, before legalization and the clock tree (the forward ACS
+# pools follow once the metric flops are legalized, below)
 source flow/spares.tcl
 insert_spares $out/spares.rpt
 
@@ -41,6 +42,14 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell $PORT_BUFFER
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+detailed_placement
+
+# Forward ACS pools beside the legalized metric flops; legalization then
+# moves the logic out of their blocks, and setup repair sees the result.
+# Inserted after setup repair instead, the displaced logic left the forward
+# loop at -0.33 ns here, against -0.12 ns with the pools placed before
+# legalization.
+insert_acs_spares $out/spares.rpt
 detailed_placement
 
 # Setup repair

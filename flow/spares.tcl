@@ -9,8 +9,10 @@
 # Each pool's place is a query on the placed design: the middle of the
 # registers that its patterns name (after the ACS clusters are drawn), or a
 # point given as a fraction of the core. The cells are put in a block of a
-# few rows as near that place as rows, fences and blockages allow, and are
-# FIXED there, so legalization moves the logic around them.
+# few rows as near that place as rows, fences, blockages and other pools
+# allow, and are FIRM there, so legalization moves the logic around them.
+# The forward ACS pools come last, once the metric flops are legalized and
+# repaired, so that they stand where those flops stay.
 #
 # Gate, buffer and delay inputs are tied low, flop data inputs low and flop
 # resets high; gate outputs stay open. Spare flops are scan flops on the
@@ -39,8 +41,8 @@ set SPARE_KITS {
         sg13g2_dlygate4sd3_1 4 sg13g2_buf_2 1 sg13g2_antennanp 1
     }
     acs {
-        sg13g2_nand2_1 1 sg13g2_inv_1 1 sg13g2_nor2_1 1 sg13g2_a21oi_1 1
-        sg13g2_o21ai_1 1 sg13g2_mux2_1 1
+        sg13g2_nand2_1 4 sg13g2_inv_1 2 sg13g2_nor2_1 1 sg13g2_a21oi_1 2
+        sg13g2_o21ai_1 2 sg13g2_mux2_1 1
     }
     ring {
         sg13g2_sdfrbpq_1 6 sg13g2_nand2_1 4 sg13g2_inv_1 4 sg13g2_nor2_1 2
@@ -70,12 +72,18 @@ set SPARE_POOLS {
 
 # The forward ACS's one-cycle metric update
 # Every SPARE_ACS_GROUP flops of the forward ACS's metric register, cut by
-# place, get an acs pool at their middle. SPARE_ACS_REACH (um) is the largest
-# distance from a metric flop to its pool that the loop's slack allows; the
-# floorplan check holds every metric flop to it.
+# their legalized place, get an acs pool at their middle. SPARE_ACS_REACH
+# (um) is the largest distance from a metric flop to its pool, and to each
+# spare gate of its update, that the loop's slack allows. A metric bit whose
+# start value becomes the window's restart takes one o21ai over the base's
+# update gate, or an inverter and two nand2 over a copy of the new one
+# (SPARE_ACS_NEED, a flop's share), so a pool of two flops holds two o21ai,
+# four nand2 and two inverters. The floorplan check holds every metric flop
+# to both.
 set SPARE_ACS_REGISTER u_trellis_engine.u_acs_fwd.metric_state*
 set SPARE_ACS_GROUP 2
 set SPARE_ACS_REACH 40
+set SPARE_ACS_NEED {sg13g2_o21ai_1 1 sg13g2_nand2_1 2 sg13g2_inv_1 1}
 
 # General clusters over the west band and the channels: core fractions x y
 set SPARE_GENERAL {
@@ -90,9 +98,9 @@ set SPARE_GENERAL_CLOCK clk
 # dead cell's inputs where a used spare has left room.
 set SPARE_TIE_LOADS 8
 # Rows in a pool's block, and a free site between neighbours
-# The forward ACS pools take one row: blocks of three rows among the metric
-# flops cost the forward loop 0.15 ns at placement, one row 0.03 ns.
-set SPARE_POOL_ROWS {acs 1 default 3}
+# The forward ACS pools take two rows, about 19 um wide, so that every gate
+# of a pool stays near both of its flops.
+set SPARE_POOL_ROWS {acs 2 default 3}
 set SPARE_GAP_SITES 1
 
 # Masters the kits hold, ties included
@@ -166,7 +174,20 @@ proc spare_obstacles {} {
             lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    return $boxes
+    # Pools placed in an earlier call, one box each
+    set pools [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_(.+?)_(tie(lo|hi)_)?[0-9]+$} [$inst getName] -> pool]} continue
+        set box [$inst getBBox]
+        if {[dict exists $pools $pool]} {
+            lassign [dict get $pools $pool] x0 y0 x1 y1
+            dict set pools $pool [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        } else {
+            dict set pools $pool [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [concat $boxes [dict values $pools]]
 }
 
 proc spare_overlaps {boxes x0 y0 x1 y1} {
@@ -449,11 +470,6 @@ proc insert_spares {report_path} {
         }
         lappend all {*}[spare_pool $name $kit $clock [spare_middle $registers] obstacles $rows $report]
     }
-    set k 0
-    foreach group [spare_groups [spare_registers $::SPARE_ACS_REGISTER] $::SPARE_ACS_GROUP] {
-        lappend all {*}[spare_pool acs_fwd_$k acs clk [spare_middle $group] obstacles $rows $report]
-        incr k
-    }
     foreach cluster $::SPARE_GENERAL {
         lassign $cluster name fx fy
         set place [list [expr {round([$core xMin] + $fx * [$core dx])}] [expr {round([$core yMin] + $fy * [$core dy])}]]
@@ -469,6 +485,16 @@ proc insert_spares {report_path} {
         incr stitched
     }
 
+    spare_finish $all $report
+    puts $report "spare flops: $stitched, on the scan chains"
+    puts $report "chain lengths: [dict values [lindex $chains 1]]"
+    close $report
+    puts [exec cat $report_path]
+    return $all
+}
+
+# Supplies, dont_touch and the count by master
+proc spare_finish {all report} {
     # Supplies first: global_connect skips a dont_touch cell
     global_connect
     set masters [dict create]
@@ -479,11 +505,28 @@ proc insert_spares {report_path} {
         }
     }
     puts $report ""
-    puts $report "spare cells: [llength $all], of them $stitched scan flops on the chains"
-    puts $report "chain lengths: [dict values [lindex $chains 1]]"
+    puts $report "spare cells: [llength $all]"
     dict for {master count} [lsort -stride 2 $masters] {
         puts $report [format "  %-24s %4d" $master $count]
     }
+}
+
+# The forward ACS pools, on the legalized and repaired placement, added to
+# the report of the other pools. Detailed placement then moves the logic
+# out of their blocks.
+proc insert_acs_spares {report_path} {
+    set rows [spare_rows]
+    set obstacles [spare_obstacles]
+    set report [open $report_path a]
+    puts $report ""
+    puts $report [format "%-16s %-8s %5s %5s %9s %9s %9s %9s  %s" pool kit flops cells "target x" "target y" "pool x" "pool y" clock]
+    set all {}
+    set k 0
+    foreach group [spare_groups [spare_registers $::SPARE_ACS_REGISTER] $::SPARE_ACS_GROUP] {
+        lappend all {*}[spare_pool acs_fwd_$k acs clk [spare_middle $group] obstacles $rows $report]
+        incr k
+    }
+    spare_finish $all $report
     close $report
     puts [exec cat $report_path]
     return $all

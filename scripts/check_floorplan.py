@@ -63,7 +63,7 @@ def read_config():
 def read_spares():
     if not os.path.isfile(SPARES):
         raise RuntimeError(f"no {SPARES}")
-    names = ["SPARE_ACS_REGISTER", "SPARE_ACS_GROUP", "SPARE_ACS_REACH", "SPARE_TIE_LOADS"]
+    names = ["SPARE_ACS_REGISTER", "SPARE_ACS_GROUP", "SPARE_ACS_REACH", "SPARE_ACS_NEED", "SPARE_TIE_LOADS"]
     script = f"source {SPARES}\n"
     script += 'foreach {kit masters} $SPARE_KITS { puts "KIT\t$kit\t[join $masters " "]" }\n'
     script += 'foreach pool $SPARE_POOLS { lassign $pool name kit clock patterns; puts "POOL\t$name\t$kit\t[join $patterns " "]" }\n'
@@ -356,6 +356,83 @@ def spare_pools(block, spares):
         target = (math.floor(core.xMin() + x * core.dx() + 0.5), math.floor(core.yMin() + y * core.dy() + 0.5))
         pools.append((name, "general", name.split("_")[0], target, None, []))
     return pools
+
+
+def bottleneck_match(slots, candidates, distance, limit):
+    """Slots matched to distinct candidates within limit, the farthest pair as near as it can be.
+
+    Returns the worst distance of such a matching and the slots left without
+    a candidate within limit (those matched by the largest matching)."""
+    def match(bound):
+        owner = {}
+
+        def place(slot, seen):
+            for candidate in candidates:
+                if candidate in seen or distance(slot, candidate) > bound:
+                    continue
+                seen.add(candidate)
+                if candidate not in owner or place(owner[candidate], seen):
+                    owner[candidate] = slot
+                    return True
+            return False
+
+        unmatched = [slot for slot in slots if not place(slot, set())]
+        return owner, unmatched
+
+    owner, unmatched = match(limit)
+    if unmatched or not slots:
+        worst = max((distance(slot, candidate) for candidate, slot in owner.items()), default=0.0)
+        return worst, unmatched
+    bounds = sorted({d for d in (distance(slot, candidate) for slot in slots for candidate in candidates) if d <= limit})
+    low, high = 0, len(bounds) - 1
+    while low < high:
+        middle = (low + high) // 2
+        if not match(bounds[middle])[1]:
+            high = middle
+        else:
+            low = middle + 1
+    return bounds[low], []
+
+
+def check_metric_update(block, spares):
+    """Every forward metric flop's share of the metric-update gates among the spares within reach.
+
+    A metal fix of the forward ACS's metric update takes, for each metric
+    bit, the gates that SPARE_ACS_NEED names. Every metric flop must find its
+    share among the spare cells of any pool within SPARE_ACS_REACH of it
+    (Manhattan, cell centre to cell centre), with no spare counted twice. A
+    used spare keeps its name and place, so the revision's database counts
+    as the base's."""
+    dbu = block.getDbUnitsPerMicron()
+    reach = float(spares["SPARE_ACS_REACH"])
+    words = spares["SPARE_ACS_NEED"].split()
+    need = {master: int(count) for master, count in zip(words[::2], words[1::2])}
+    if not need or len(words) % 2:
+        raise RuntimeError(f"cannot read SPARE_ACS_NEED {spares['SPARE_ACS_NEED']!r}")
+    flops = spare_registers(block, spares["SPARE_ACS_REGISTER"])
+    points = {flop.getName(): centre(flop) for flop in flops}
+    figures, short = [], []
+    for master, count in need.items():
+        cells = {inst.getName(): centre(inst) for inst in block.getInsts()
+                 if inst.getName().startswith("spare_") and inst.getMaster().getName() == master}
+        slots = [(name, k) for name in sorted(points) for k in range(count)]
+
+        def distance(slot, cell):
+            (fx, fy), (cx, cy) = points[slot[0]], cells[cell]
+            return (abs(fx - cx) + abs(fy - cy)) / dbu
+
+        # Candidates within reach only, nearest first, to keep the search small
+        near = sorted(cell for cell in cells if any(distance((name, 0), cell) <= reach for name in points))
+        worst, unmatched = bottleneck_match(slots, near, distance, reach)
+        if unmatched:
+            short += [(master, name) for name, _ in unmatched]
+            figures.append(f"{master} {len(slots) - len(unmatched)} of {len(slots)} within reach")
+        else:
+            figures.append(f"{master} {len(slots)} of {len(slots)}, worst {worst:.1f} um")
+    check("spare metric update", not short and bool(flops),
+          f"{len(flops)} metric flops, each with " + " and ".join(f"{count} {master}" for master, count in need.items())
+          + f" within {reach:.0f} um: " + ", ".join(figures)
+          + (f"; first short {short[0][1]} ({short[0][0]})" if short else ""))
 
 
 def check_spares(db, block, config, spares):
@@ -783,6 +860,7 @@ def main(path):
 
     # Spare cells
     check_spares(db, block, config, spares)
+    check_metric_update(block, spares)
 
 
 if __name__ == "__main__":

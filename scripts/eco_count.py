@@ -1,5 +1,9 @@
 """Cells an ECO added, removed, moved or resized, and the spare cells it used, run as:
-openroad -python -exit -no_splash scripts/eco_count.py BASE_DB ECO_DB [--report FILE] [--metal-only]"""
+openroad -python -exit -no_splash scripts/eco_count.py BASE_DB ECO_DB [--report FILE] [--metal-only]
+
+A cell that the ECO only renamed (a base cell gone and a new one of the same
+master, place, orientation and nets on every pin) counts as renamed in place,
+not as removed and added."""
 
 import argparse
 import os
@@ -40,14 +44,17 @@ def placement(path):
         raise RuntimeError(f"cannot read {path}")
     cells = {}
     spares = {}
+    nets = {}
     for inst in db.getChip().getBlock().getInsts():
         master = inst.getMaster()
         if master.isFiller():
             continue
         cells[inst.getName()] = (master.getName(), tuple(inst.getLocation()), inst.getOrient())
+        nets[inst.getName()] = tuple(sorted((iterm.getMTerm().getName(), iterm.getNet().getName() if iterm.getNet() else None)
+                                            for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")))
         if SPARE_NAME.fullmatch(inst.getName()):
             spares[inst.getName()] = connections(inst)
-    return cells, spares
+    return cells, spares, nets
 
 
 def changed_pins(base, eco, tie):
@@ -82,13 +89,30 @@ def main():
                         help="fail on any cell added, moved, resized or removed")
     args = parser.parse_args()
 
-    base, base_spares = placement(args.base)
-    eco, eco_spares = placement(args.eco)
-    added = sorted(set(eco) - set(base))
-    removed = sorted(set(base) - set(eco))
-    resized = sorted(name for name in set(base) & set(eco) if base[name][0] != eco[name][0])
-    moved = sorted(name for name in set(base) & set(eco)
-                   if base[name][0] == eco[name][0] and base[name][1:] != eco[name][1:])
+    base, base_spares, base_nets = placement(args.base)
+    eco, eco_spares, eco_nets = placement(args.eco)
+    # Renamed in place: among the cells that a name does not pair with an
+    # unmoved cell of the same master, a base cell and an ECO cell of the
+    # same master, place, orientation and nets on every pin
+    astray = {name for name in set(base) & set(eco) if base[name] != eco[name]}
+    base_left = (set(base) - set(eco)) | astray
+    eco_left = (set(eco) - set(base)) | astray
+    spots = {}
+    for name in sorted(base_left):
+        spots.setdefault((base[name], base_nets[name]), []).append(name)
+    renamed = []
+    for name in sorted(eco_left):
+        others = [other for other in spots.get((eco[name], eco_nets[name]), []) if other != name]
+        if others:
+            spots[(eco[name], eco_nets[name])].remove(others[0])
+            renamed.append((others[0], name))
+    base_left -= {old for old, _ in renamed}
+    eco_left -= {new for _, new in renamed}
+    added = sorted(eco_left - set(base))
+    removed = sorted(base_left - set(eco))
+    paired = base_left & eco_left
+    resized = sorted(name for name in paired if base[name][0] != eco[name][0])
+    moved = sorted(name for name in paired if base[name][0] == eco[name][0] and base[name][1:] != eco[name][1:])
     changed = len(resized) + len(moved)
     disturbed = len(added) + changed + len(removed)
 
@@ -101,11 +125,17 @@ def main():
         f"{'  of them resized':<28} {len(resized):6d}",
         f"{'  of them moved':<28} {len(moved):6d}",
         f"{'cells removed':<28} {len(removed):6d}",
+        f"{'cells renamed in place':<28} {len(renamed):6d}",
     ]
     if args.metal_only:
         lines.append(f"{'metal-only, cells disturbed':<28} {disturbed:6d}  limit    0  {'FAIL' if disturbed else 'PASS'}")
 
-    # Spare cells used
+    # Spare cells used, with the loads' base names for renamed cells
+    old_name = {new: old for old, new in renamed}
+    for name, pins in eco_spares.items():
+        for pin, value in pins.items():
+            if value and value[1]:
+                pins[pin] = (value[0], frozenset((old_name.get(inst, inst), term) for inst, term in value[1]))
     pool = {name: SPARE_NAME.fullmatch(name).group(1) for name in base_spares}
     used = {}
     for name, pins in base_spares.items():
@@ -134,6 +164,9 @@ def main():
     for name in added:
         masters[eco[name][0]] = masters.get(eco[name][0], 0) + 1
     lines.append("added by master: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
+    lines.append("")
+    lines.append("renamed in place:")
+    lines.extend(f"  {old} -> {new} {eco[new][0]}" for old, new in sorted(renamed))
     for title, names, side in (("added", added, eco), ("resized", resized, eco), ("moved", moved, eco), ("removed", removed, base)):
         lines.append("")
         lines.append(f"{title}:")

@@ -16,6 +16,14 @@ gds = "build/window_start/final/leie_demod.gds"
 start = "build/leie_demod/final/leie_demod.odb"
 keep = ["ports", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal1"]
+# Yosys's memory passes named the LLR unit's transition sums as 4 words of
+# 48 bits in the base's synthesis and as 16 words of 12 bits in the
+# revision's, and sign-off reads each RTL the same way, so the revision
+# renames those flops in place to its own RTL's names
+# (rename_register_words in flow/eco_window_patch.tcl). placement and
+# clock_tree then count each as removed and added.
+except = ["u_trellis_engine.u_llr_unit.transition*"]
+reason = "the revision renames the LLR unit's transition flops in place to its own RTL's array names; scripts/eco_count.py --metal-only pairs each with its base cell by master, place, orientation and the nets on every pin, and fails on any that moved, and the rtl check proves them against the revision's RTL"
 
 # The sheet's disturbance limits; moved and resized together are held to 300
 # by scripts/eco_count.py

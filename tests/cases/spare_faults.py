@@ -84,6 +84,23 @@ def acs(block, dbu):
                 shift(cell, 0, 150 * dbu)
 
 
+# Every spare nand2 within 45 um of one metric flop becomes a nor2 of the
+# same width, so that flop finds no nand2 of its metric update in reach,
+# while every pool stays in place
+def metric_update(block, dbu):
+    nor2 = block.getDataBase().findMaster("sg13g2_nor2_1")
+    flops = [inst for inst in block.getInsts() if inst.getName().startswith("u_trellis_engine.u_acs_fwd.metric_state")
+             and inst.getMaster().isSequential()]
+    x, y = flops[0].getLocation()
+    for inst in block.getInsts():
+        if inst.getName().startswith("spare_") and inst.getMaster().getName() == "sg13g2_nand2_1":
+            ix, iy = inst.getLocation()
+            if abs(ix - x) + abs(iy - y) <= 45 * dbu:
+                inst.setDoNotTouch(False)
+                inst.swapMaster(nor2)
+                inst.setDoNotTouch(True)
+
+
 def unchain(block, dbu):
     flop = spare(block, "c2_middle", "sg13g2_sdf")
     into = flop.findITerm("SCD").getNet()
@@ -133,6 +150,14 @@ def move_cell(block, dbu):
     shift(register, round(0.48 * dbu), 0)
 
 
+# A register renamed and moved by one site: renamed in place it would be
+# no change, but moved it is one
+def rename_move(block, dbu):
+    register = nearest_register(block, spare(block, "ring_write", "sg13g2_inv"))
+    register.rename(register.getName() + "_renamed")
+    shift(register, round(0.48 * dbu), 0)
+
+
 def add(block, dbu):
     master = block.getDataBase().findMaster("sg13g2_buf_2")
     inst = odb.dbInst.create(block, master, "eco_added_buffer")
@@ -141,8 +166,8 @@ def add(block, dbu):
     inst.setPlacementStatus("PLACED")
 
 
-FAULTS = {"move": move, "destroy": destroy, "drop_pool": drop_pool, "unfix": unfix, "acs": acs, "unchain": unchain,
-          "tie_nets": tie_nets, "use": use, "move_cell": move_cell, "add": add}
+FAULTS = {"move": move, "destroy": destroy, "drop_pool": drop_pool, "unfix": unfix, "acs": acs, "metric_update": metric_update, "unchain": unchain,
+          "tie_nets": tie_nets, "use": use, "move_cell": move_cell, "rename_move": rename_move, "add": add}
 
 if __name__ == "__main__":
     if len(sys.argv) < 4 or any(fault not in FAULTS for fault in sys.argv[3:]):
