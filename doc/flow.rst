@@ -741,6 +741,21 @@ of the database's netlist while it is compared. After the patch the whole
 database is simulated again, and any endpoint that differs from the new
 netlist stops the stage.
 
+Yosys's memory passes merge a register array's ports in an order that
+follows unrelated logic and may widen its words, and sign-off reads each
+revision's RTL the same way: with one ``llr_unit`` source, the base's
+synthesis names the sixteen 12-bit transition sums ``transition[0..3][0..47]``
+and the revision's synthesis ``transition[0..15][0..11]``. The patch pairs
+the two by place in the array (word times width plus bit), and once the
+patch is checked the base's flops take the revision's names in place
+(``rename_register_words``), so that sign-off's rtl check pairs them with
+the revision's RTL; on release 1.2, which kept the base's names, it found 36
+registers without a partner. Sign-off's ``[frozen]`` placement and
+clock-tree items count a renamed flop as removed and added, so
+``signoff/leie_demod_eco.toml`` lists ``u_llr_unit.transition*`` under
+``except``, and ``scripts/eco_count.py`` pairs every renamed cell with its
+base cell by master, place, orientation and the nets on every pin.
+
 Each new flop takes the free spare flop of its clock nearest its logic (the
 registers, macros and ports within six gates of its data input and output).
 A spare flop already sits on a leaf and a scan chain, so neither changes.
@@ -766,7 +781,7 @@ written all the same, so that sign-off's antenna check judges it.
 ``flow/eco_window.mk`` reruns when the digest of its inputs changes, as the
 base's stages do. ``scripts/eco_count.py --metal-only`` lists the spares
 that the revision used, by master and by pool, and fails on any cell added,
-moved, resized or removed. A spare counts as used when any of its pins is on
+moved, resized or removed, and counts a cell renamed in place apart. A spare counts as used when any of its pins is on
 another net than in the base, or its output drives other loads. A tie cell
 that only loses loads is not counted, because that happens whenever a spare
 beside it is used.
