@@ -346,8 +346,8 @@ empty build folder.
        revision's testbench, which pass on the patched RTL and fail on the
        base RTL (Testbench, section Window-start revision). The revision's
        database ECO passed sign-off in release 1.0 as a placement ECO. In
-       releases 1.1 and 1.2 the metal-only revision is not signed off (run
-       records Release 1.1 and Release 1.2, and the pending list).
+       releases 1.1 and 1.2 the metal-only revision was not signed off; in
+       release 1.3 it is (run records Release 1.1 to Release 1.3).
    * - F1
      - The run of record of release 1.0 reused stages from another clone.
        A rebuild from an empty build folder repeated synthesis, placement,
@@ -383,7 +383,7 @@ empty build folder.
      - The customer's confirmation of the window start can come after the
        base masks. A revision that adds cells then needs new base masks.
      - high
-     - The base carries 715 spare cells in 52 pools beside the revision's
+     - The base carries 971 spare cells in 52 pools beside the revision's
        places, along the forward ACS and over the channels, and the
        revision is made on them in metal alone (Design Plan, sections
        Spare cells and Metal-only revision).
@@ -391,23 +391,26 @@ empty build folder.
        scan shift through the spare flops, ``scripts/eco_count.py
        --metal-only``, and the revision's sign-off with ports, base layers,
        placement, pins, pin order, outline, clock tree and ``TopMetal1``
-       frozen. The base passed sign-off with the spares in releases 1.1
-       and 1.2. The revision stayed metal-only but is open: in release
-       1.2 its setup misses by 1.838 ns and sign-off's rtl check fails on
-       36 LLR-unit registers, whose base names the revision keeps (run
-       record Release 1.2).
+       frozen (the LLR unit's transition flops, which the revision renames
+       in place, are under ``except`` there, and ``eco_count.py`` pairs
+       them with their base cells). In release 1.3 both the base and the
+       metal-only revision pass sign-off (run record Release 1.3); in
+       release 1.2 the revision's setup missed by 1.838 ns and its rtl
+       check failed on 36 LLR-unit registers.
    * - F4
      - The revision's gate at each changed metric bit of the forward ACS
        sits on the block's worst loop. A spare far from its flop adds
        about 2.5 ps for each um.
      - medium
-     - A pool of six gates at the middle of every two metric flops keeps
-       each flop within 40 um of a spare, half of the loop's slack at
-       release 1.0's sign-off (Design Plan, section Spare cells).
-     - The floorplan check's ACS reach (34.2 um at worst on the placed
-       base of release 1.1, 29.2 um on that of release 1.2 with the flops
-       assigned to pools). The revision still missed setup, by 0.514 ns at
-       best in release 1.1 and by 1.838 ns in release 1.2, because the
-       pools hold too few nand2 and inverters and placement moves the
-       metric flops after the pools are placed (run records Release 1.1
-       and Release 1.2).
+     - A pool of twelve gates at the middle of every one or two
+       legalized metric flops holds each flop's share of the gates of its
+       change within 40 um, half of the loop's slack at release 1.0's
+       sign-off, and the patch changes each such bit with one ``o21ai``
+       over the base's nets (Design Plan, section Spare cells;
+       Implementation Flow, section Window-start ECO).
+     - The floorplan check's ACS reach and its spare metric update check,
+       which fails on release 1.2's base and passes on release 1.3's
+       (o21ai, nand2 and inverters within 29.2, 31.8 and 36.2 um). In
+       release 1.3 the revision meets setup at sign-off; it missed by
+       0.514 ns at best in release 1.1 and by 1.838 ns in release 1.2
+       (run records Release 1.1 to 1.3).

@@ -908,8 +908,8 @@ window-start revision took gates up to 1 mm away. ``spare metric update``
 counts the gates themselves: each metric flop needs its share of the
 metric-update gates (``SPARE_ACS_NEED``) among spares within reach, matched
 so that no spare serves two flops and the farthest pair is as near as it
-can be. On release 1.2's final base it fails (36 of 96 nand2 and 36 of 48
-inverters within reach). A used spare keeps its name,
+can be. On release 1.2's final base it fails (32 of 48 o21ai, 36 of 96
+nand2 and 36 of 48 inverters within reach; run record Release 1.3). A used spare keeps its name,
 master and place, so the same checks apply to the revision's database.
 
 Clock groups

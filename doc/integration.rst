@@ -365,7 +365,7 @@ above, each built from its own final database.
 Spare cells
 -----------
 
-The base holds 715 spare cells in 52 pools, fixed in place, their inputs
+The base holds 971 spare cells in 52 pools, fixed in place, their inputs
 tied and their outputs open. The pools stand beside the places where the
 window-start revision lands, along the forward ACS, and in twelve clusters
 over the west band and the channels (Design Plan, section Spare cells):
@@ -374,9 +374,9 @@ over the west band and the channels (Design Plan, section Spare cells):
 Region             Pools Flops Gates   Delay   Buffers Diodes Ties
 ================== ===== ===== ======= ======= ======= ====== ========
 revision's places  8     24    118     15      11      8      55
-forward ACS        32    0     192     0       0       0      64
+forward ACS        32    0     384     0       0       0      128
 clusters           12    12    96      24      24      24     48
-total              52    36    406     39      35      32     167
+total              52    36    598     39      35      32     231
 ================== ===== ===== ======= ======= ======= ====== ========
 
 The gates are ``nand2``, ``inv``, ``nor2``, ``a21oi``, ``o21ai``, ``mux2``

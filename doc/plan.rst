@@ -755,7 +755,7 @@ Pool              Kit     Flops Gates Placed at the middle of
 ``config_core``   small   2     9     ``cfg_valid``, ``cfg_load``, ``config_take``
 ``control``       apb     2     10    ``reg_phase_loop`` (``CTRL`` write gate)
 ``held_bus``      apb     2     10    ``held_config`` (held-bus gate)
-``acs_fwd_0-31``  acs     0     11    one or two legalized metric flops of the forward ACS
+``acs_fwd_0-31``  acs     0     12    one or two legalized metric flops of the forward ACS
 12 clusters       general 1     8     west band and channels C1 to C3
 ================= ======= ===== ===== ============================================
 
@@ -779,7 +779,7 @@ o21ai about 10 ns/pF, and a signal wire carries 0.17 fF/um, so the detour
 costs about 2.5 ps for each um of distance between flop and spare. We keep
 half of the loop's 0.18 ns of slack at sign-off (release 1.0) for the
 revision's gates, which leaves 0.1 ns for the detour, or 40 um
-(``SPARE_ACS_REACH``). A pool of eleven gates at the middle of every one or
+(``SPARE_ACS_REACH``). A pool of twelve gates at the middle of every one or
 two metric flops, cut by their place after the first legalization, holds two
 ``o21ai``, four nand2 and two inverters, a share of each for both flops
 (``SPARE_ACS_NEED``), and the floorplan check holds every metric flop to
@@ -818,8 +818,12 @@ Metal-only revision
 
 The revision's stage (``flow/eco_metal.tcl``) starts from the final base
 database. It synthesizes the patched RTL onto the spares' masters only,
-compares the two netlists by simulation words, and copies the changed cones
-into the database. Each new flop takes the free spare flop of its clock
+compares the two netlists by simulation words, and patches the database
+where the change enters: with one spare gate over the base's nets where one
+serves (each floor-value metric bit takes an ``o21ai`` in place of the
+base's ``nor2``), and with a copy of the new netlist's gates otherwise. The
+base's register-array flops that the revision's RTL names otherwise are
+renamed in place. Each new flop takes the free spare flop of its clock
 nearest its logic, which already sits on a leaf and a chain, and each new
 gate the nearest free spare of its master, nearest pairs first. Cells that
 the change leaves dead stay in place with their inputs tied. Repair may only
@@ -828,8 +832,9 @@ then go onto spares too. Only the touched nets are routed again.
 
 Its sign-off freezes what metal-only means: ports, the base layers,
 placement, pins, pin order, outline and clock tree, and the ``TopMetal1``
-straps. Equivalence proves the revision equal to the patched RTL's
-synthesis.
+straps, with the renamed flops under ``except``. Equivalence proves the
+revision equal to the patched RTL's synthesis, and the rtl check to the
+patched RTL.
 
 Figures from runs
 -----------------
