@@ -96,9 +96,11 @@ These runs led to the release; each is listed in the runs table.
    -0.258 ns, tree -0.233 ns, global route -0.639 ns, final extraction
    -0.529 ns: the LLR unit's ``quarter[2]`` path behind three hold delay
    cells that global route's hold repair had put on it (2.2 ns), and the
-   backward ACS at -0.49 ns. A sign-off run of this layout was stopped. Its
-   RTL read names the base's array as 4 words of 48 bits, so a synthesis
-   with 16 words of 12 would also have failed the base's rtl check. The
+   backward ACS at -0.49 ns. A sign-off run of this layout was stopped.
+   Sign-off's optimised RTL read runs Yosys's coarse synthesis, memory
+   passes included, and it paired release 1.2's base names of 4 words of
+   48 bits; so a base synthesized with 16 words of 12 would most likely
+   have failed its rtl check too (reasoned from its script, not run). The
    synthesis went back to release 1.2's; its netlist is byte-identical
    with release 1.2's.
 3. The one-gate patch on release 1.2's routed base and pools (a scratch
@@ -118,7 +120,81 @@ These runs led to the release; each is listed in the runs table.
 Run of record
 -------------
 
-RUN-OF-RECORD-TEXT
+The run of record is one call of ``make signoff THREADS=12`` in a clean
+clone of commit ce559bc from an empty build folder (1 h 45 min, with the
+hand-off views and a CI run beside it; make exited 0). Its list::
+
+    loop_cycles pass, reset_x pass, acs_equivalence pass, acs_retime_equivalence pass,
+    alpha_equivalence pass, scan_shift pass, floorplan pass, clock_groups pass,
+    trunk_current pass, signoff_base pass, eco_scan_shift pass, eco_floorplan pass,
+    eco_count pass, signoff_eco pass
+
+Its synthesis, placement, tree, global-route, routed and final databases of
+both revisions are byte-identical with those of the development run, and
+its base synthesis netlist with release 1.2's. The base's GDS files differ
+only in their dates (the library record and 321 structure records).
+
+=============================== ============= =============== ============= ==========
+Stage                           WNS (ns)      TNS (ns)        Hold (ns)     Release 1.2
+=============================== ============= =============== ============= ==========
+placement (ideal clocks)        -0.387        -3.887          not run       -0.120
+clock tree                      -0.344        -11.407         +0.040        -0.356
+global route                    -0.488        -31.396         +0.008        -0.510
+routed, extracted               -0.241        -0.762          -0.132        +0.039
+final (routed ECO)              -0.010        -0.012          +0.019        +0.039
+sign-off                        +0.186        0               +0.049        +0.203
+revision, final extraction      -0.132        -0.216          +0.018        -2.023
+revision, sign-off              +0.038        0               +0.049        -1.838
+=============================== ============= =============== ============= ==========
+
+The placement starts 0.27 ns worse than release 1.2's, on the forward ACS
+from its gamma registers, where the 32 larger pools stand among the loop's
+cells; by global route it is 0.02 ns better, and the routed ECO ends 0.05 ns
+behind. Sign-off::
+
+    SIGNOFF PASS leie_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS leie_demod_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+=============================== ============ ============
+Figure                          Release 1.2  Release 1.3
+=============================== ============ ============
+base setup, slow corner         +0.203 ns    +0.186 ns
+base hold, fast corner          +0.065 ns    +0.049 ns
+cell area                       740,863 um2  745,120 um2
+power (workload), base          123.48 mW    123.85 mW
+IR drop, base                   0.071%       0.101%
+revision setup                  -1.838 ns    +0.038 ns
+revision hold                   +0.065 ns    +0.049 ns
+spare cells                     715          971
+=============================== ============ ============
+
+The revision's stage used 132 spare cells (``eco_metal.rpt``): 18 spare
+flops, the six ``o21ai`` of the floor-value bits, and the copies of the
+window-flag and restart logic; eight nets were substituted, six of them by
+one spare gate. ``scripts/eco_count.py`` counts 153 spares as used, the
+tie cells that took the inputs of dead cells among them. The worst path at the flow's final extraction ends at
+``u_acs_fwd.metric_state[35]`` through the spare ``o21ai`` of pool
+``acs_fwd_23``, 0.12 ns behind the base's worst. ``scripts/eco_count.py
+--metal-only`` passes with nothing added, moved, resized or removed and 180
+flops renamed in place. Sign-off's frozen figures count those renamed flops
+as 144 added, 144 removed, 36 moved and 5 resized cells, because it pairs
+cells by name (a renamed flop whose new name is an old one of another size
+counts as resized); its goals of 150 added and 300 moved pass on them. The
+revision's floorplan check passes (forward ACS loop box 798 x 181 um).
+
+Among the own checks, ``clock_groups`` reads the worst flop clock-pin slew
+at 0.118 ns at the slow corner (release 1.2: 0.065 ns; target 0.15 ns) and
+the worst port register at -0.121 ns against the 0.214 ns window.
+
+``signoff run --release`` on the run of record's build folder (separate
+output folders, after the run) gave ``SIGNOFF PASS leie_demod: 30 passed;
+not applicable: frozen, rebuilt, levels, faults`` and ``SIGNOFF PASS
+leie_demod_eco: 31 passed; not applicable: rebuilt, levels, faults``.
+
+Hand-off views of both revisions were built and checked (``make views`` in
+a clean clone at commit ce559bc, ``THREADS=3``) from the development run's
+final databases, which are byte-identical with the run of record's; their
+manifests name ce559bc.
 
 What was not done
 -----------------

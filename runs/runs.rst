@@ -119,6 +119,18 @@ rel 1.2 record, routed          detailed route   +0.039   0         -0.207      
 rel 1.2 record, final           final            +0.039   0         +0.044        0        0         n/a             routed ECO
 rel 1.2 record, sign-off        sign-off         +0.203   0         +0.065        0        0         740,863         2b39333, base SIGNOFF PASS
 rel 1.2 revision, sign-off      sign-off         -1.838   -2.084    +0.065        0        0         740,863         metal-only, SIGNOFF OPEN (slack, rtl)
+1.3 try 1, placement            placement        -0.335   -10.072   not run       n/a      not run   n/a             arrays mapped before memory passes, ACS pools after last legalization
+1.3 try 2, placement            placement        -0.258   -5.522    not run       n/a      not run   n/a             same synthesis, ACS pools after first legalization
+1.3 try 2, final                final            -0.529   -7.687    -0.061        0        0         n/a             LLR quarter path behind hold cells; synthesis reverted
+1.2 base, one-gate patch        final            -0.065   -0.115    +0.045        0        0         n/a             scratch revision on release 1.2's base and pools
+rel 1.3 record, placement       placement        -0.387   -3.887    not run       n/a      not run   n/a             ce559bc, new ACS pools, 1.2 synthesis
+rel 1.3 record, tree            clock tree       -0.344   -11.407   +0.040        n/a      not run   n/a             empty build folder
+rel 1.3 record, grt             global route     -0.488   -31.396   +0.008        0        not run   n/a             1.2: -0.510, -37.049
+rel 1.3 record, routed          detailed route   -0.241   -0.762    -0.132        n/a      0         n/a             extracted, before the routed ECO
+rel 1.3 record, final           final            -0.010   -0.012    +0.019        0        0         n/a             routed ECO
+rel 1.3 record, sign-off        sign-off         +0.186   0         +0.049        0        0         745,120         base SIGNOFF PASS
+rel 1.3 revision, final         final            -0.132   -0.216    +0.018        0        0         n/a             metal-only, one o21ai per floor-value bit
+rel 1.3 revision, sign-off      sign-off         +0.038   0         +0.049        0        0         745,120         metal-only, SIGNOFF PASS
 =============================== ================ ======== ========= ============= ======== ========= =============== ==============================================================
 
 An area marked * is the design area of cells and macros, as OpenROAD reports

@@ -13,9 +13,9 @@ LLR reorder buffer).
 
 ![Routed design](runs/leie_demod_route.png)
 
-*Final layout of the base of release 1.2 (run of record, commit 2b39333):
+*Final layout of the base of release 1.3 (run of record, commit ce559bc):
 the front end in the west band, the four macro strips with their channels,
-the keep-out in the northeast corner. The base carries 715 spare cells in
+the keep-out in the northeast corner. The base carries 971 spare cells in
 52 pools for a metal-only revision.*
 
 ## Releases
@@ -25,61 +25,66 @@ the keep-out in the northeast corner. The base carries 715 spare cells in
 | 1.0 | 2d71d77 | `make signoff THREADS=12`, stages reused from another clone | SIGNOFF PASS | SIGNOFF PASS (placement ECO) | +0.181 / +0.163 ns | +0.063 / +0.062 ns | 121.97 mW |
 | 1.1 | a480fe5 | `make signoff THREADS=12` from an empty build folder | SIGNOFF PASS | not signed off (metal-only ECO stopped) | +0.141 ns / not reached | +0.068 ns / not reached | 123.62 mW |
 | 1.2 | 2b39333 | `make signoff THREADS=12` from an empty build folder, one call | SIGNOFF PASS | SIGNOFF OPEN (metal-only ECO: slack, rtl) | +0.203 / -1.838 ns | +0.065 / +0.065 ns | 123.48 mW |
+| 1.3 | ce559bc | `make signoff THREADS=12` from an empty build folder, one call | SIGNOFF PASS | SIGNOFF PASS (metal-only ECO) | +0.186 / +0.038 ns | +0.049 / +0.049 ns | 123.85 mW |
 
-Release 1.2 keeps the timing-loop integrator `t_freq` at a TIMING_SEED load,
-as the Arithmetic and Interface Specifications ask; the RTL of 1.0 and 1.1
-cleared it. Its base is signed off. Its metal-only window-start revision is
-not, and release 1.0 stays the signed-off release of that revision, with
-the RTL that cleared `t_freq`.
+Release 1.3 signs off the metal-only window-start revision of the RTL that
+keeps the timing-loop integrator `t_freq` at a TIMING_SEED load (release
+1.2's RTL; 1.0 and 1.1 cleared it), on a new layout of the base. Its base
+carries larger spare pools at the forward ACS, placed after the metric
+flops are legalized; the revision changes each of the six metric bits that
+the window's floor value sets with one spare `o21ai`; and it renames the
+LLR unit's transition flops in place to its own RTL's names (run record
+"Release 1.3").
 
 ## Targets
 
-Figures from the run of record of release 1.2 (run record "Release 1.2";
+Figures from the run of record of release 1.3 (run record "Release 1.3";
 figures in `runs/signoff.csv`): one call of `make signoff THREADS=12` in a
-clean clone of commit 2b39333 from an empty build folder, which built both
-layouts, ran every own check and both sign-off runs in 1 h 20 min, and
-exited 2 on the revision's open items. Every database it made, from
-synthesis to both final layouts, is byte-identical with those of the
-development run described in the run record.
+clean clone of commit ce559bc from an empty build folder, which built both
+layouts, ran every own check and both sign-off runs in 1 h 45 min (beside other runs on the same machine), and exited 0
+with every line of its list `pass`. Every database it made, from synthesis to both final layouts, is
+byte-identical with those of the development run (run record "Release
+1.3"), and its synthesis netlist with release 1.2's.
 
 | Target | Specification | Measured | Run or check | State |
 |---|---|---|---|---|
 | Throughput | 2.0 symbols per clock | 2.0 | testbench `test=workload`, run of record and CI | met |
-| Testbench, coverage, mutants, equivalence | every item | every item passed in the base; mutants 29 of 30 and 20 of 20 | sign-off, run of record | met |
+| Testbench, coverage, mutants, equivalence | every item | every item passed in both revisions; mutants 29 of 30 and 20 of 20 in each | sign-off, run of record | met |
 | TIMING_SEED load keeps `t_freq` | Arithmetic Specification, Timing NCO | the acquire run's timing_seed case passes; it fails on the RTL that cleared `t_freq` | testbench, run of record | met |
-| Core clock setup, slow corner | slack 0 or more | +0.203 ns (release 1.1: +0.141 ns) | sign-off slack, run of record | met |
-| Hold, every corner | slack 0 or more | +0.065 ns, fast corner | sign-off slack, run of record | met |
-| Clock-pin slew at the slow corner | tree target 0.15 ns | worst flop pin 0.065 ns | `scripts/clock_groups.tcl`, run of record | met |
-| Port-register window | 3% of the period (0.214 ns) | sign-off's clocks check passes; own script: worst port register -0.128 ns | sign-off, `scripts/clock_groups.tcl` | met |
-| IR drop, DRC, LVS, antennas, routing, electrical | clean, 3% drop | every item passed; IR 0.071% | sign-off, run of record | met |
-| Spare cells | pools beside every change, ACS pools within 40 um | 715 cells in 52 pools, every metric flop within 29.2 um of an ACS pool | `scripts/check_floorplan.py`, `scripts/scan_shift.py` | met |
-| Metal-only revision | sign-off at the base's targets, nothing added, moved or resized | 0 added, moved, resized or removed, 157 spares used; setup -1.838 ns; rtl check pairs 36 registers of `u_llr_unit.transition` with nothing (base names kept); ACS loop box over its limit | sign-off, `scripts/eco_count.py --metal-only`, `scripts/check_floorplan.py` | open |
-| Hand-off views | both revisions | built and checked for both from the development run's final databases, byte-identical with the run of record's (manifests name e7fdd05, the flow of the layouts) | `make views` | base met; revision carries its open items |
+| Core clock setup, slow corner | slack 0 or more | base +0.186 ns (release 1.2: +0.203 ns), revision +0.038 ns | sign-off slack, run of record | met |
+| Hold, every corner | slack 0 or more | base +0.049 ns, revision +0.049 ns, fast corner | sign-off slack, run of record | met |
+| Clock-pin slew at the slow corner | tree target 0.15 ns | worst flop pin 0.118 ns | `scripts/clock_groups.tcl`, run of record | met |
+| Port-register window | 3% of the period (0.214 ns) | sign-off's clocks check passes; own script: worst port register -0.121 ns | sign-off, `scripts/clock_groups.tcl` | met |
+| IR drop, DRC, LVS, antennas, routing, electrical | clean, 3% drop | every item passed in both revisions; IR 0.101% in both | sign-off, run of record | met |
+| Spare cells | pools beside every change; each forward ACS metric flop with its update's gates within 40 um | 971 cells in 52 pools; every metric flop has its own o21ai, two nand2 and an inverter within 36.2 um, and lies within 33.8 um of an ACS pool | `scripts/check_floorplan.py` (spare metric update, which fails on release 1.2's base), `scripts/scan_shift.py` | met |
+| Metal-only revision | sign-off at the base's targets, nothing added, moved or resized, proved equal to its RTL | SIGNOFF PASS, rtl check included; 0 added, moved, resized or removed, 153 spares used, 180 flops renamed in place | sign-off, `scripts/eco_count.py --metal-only`, `scripts/check_floorplan.py` | met |
+| Hand-off views | both revisions | built and checked (`flow/views_check.tcl`) for both from the development run's final databases, byte-identical with the run of record's; the manifests name ce559bc | `make views` | met |
 
 ## Status
 
     SIGNOFF PASS leie_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF OPEN leie_demod_eco (not signed off): 28 passed; open: rtl, slack; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS leie_demod_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-`signoff run signoff/leie_demod.toml --release` on the development run's
-base (byte-identical with the run of record's) gave `SIGNOFF PASS leie_demod: 30 passed; not applicable: frozen, rebuilt,
-levels, faults`.
+`signoff run --release` on the run of record's build folder (separate
+output folders, after the run) gave `SIGNOFF PASS leie_demod: 30 passed;
+not applicable: frozen, rebuilt, levels, faults` and `SIGNOFF PASS
+leie_demod_eco: 31 passed; not applicable: rebuilt, levels, faults`.
 
-Closed: a TIMING_SEED load keeps `t_freq`, and a testbench case shows it;
-`make signoff` gives a sign-off run `pass` only on a SIGNOFF PASS verdict;
-the base of release 1.2 is signed off with every own check passed.
+Closed: both revisions of release 1.3 are signed off with every own check
+passed. The metal-only window-start revision meets setup and is proved
+equal to its RTL by sign-off's rtl check. The floorplan check's spare metric
+update check fails on release 1.2's base and passes on this one. The
+revision's floorplan check passes. Nothing is pending (`signoff/pending`
+is empty).
 
-Open (in `signoff/pending`): the metal-only window-start revision. Its
-setup misses by 1.838 ns on the forward ACS metric update, because the ACS
-pools hold one nand2 and one inverter each and were placed before
-placement moved the metric flops, so the revision takes gates from pools
-far away; the revision's floorplan check fails on the same loop's box.
-Sign-off's rtl check pairs registers by name and finds 36 registers of
-`u_llr_unit.transition` without a partner: the revision keeps the base
-synthesis's names for them, which differ from the revision's synthesis and
-RTL, while their logic on the revision's layout is the base's. Listed
-weaknesses carried from earlier releases: mutant survivor 3 and the acquisition ACS's early
-leaf behind its gate.
+Weaknesses, listed: sign-off's `[frozen]` placement and clock-tree items
+skip the LLR unit's transition flops on the revision, which it renames in
+place (`except` in `signoff/leie_demod_eco.toml`); `scripts/eco_count.py
+--metal-only` pairs each with its base cell by master, place, orientation
+and nets instead, and sign-off's own cell figures for the revision count
+them as 144 added, 144 removed, 36 moved and 5 resized. The revision's setup margin at sign-off is +0.038 ns.
+Carried from earlier releases: mutant survivor 3 and the acquisition ACS's
+early leaf behind its gate.
 
 ## Tools
 
@@ -106,9 +111,9 @@ checks of both revisions (`signoff run signoff/leie_demod.toml --only
 lock,design,bench,coverage,mutants`, and design, bench, coverage and mutants
 of `signoff/leie_demod_eco.toml` on the patched sources), the flow through
 placement with the early sign-off run and the floorplan check, and the scan
-shift simulation. `.ci/run` on clean clones of commits 488f25f and 96c976d
-(the code of release 1.2) passed with an empty `HOME` in 10 to 15 minutes
-on a 15-core machine.
+shift simulation. `.ci/run` on a clean clone of commit d873d3a (the code
+of release 1.3) passed with an empty `HOME` in 10 minutes on a 15-core
+machine, while another layout ran beside it.
 
 ## Building
 
@@ -133,10 +138,11 @@ PASS). A failing check does not stop the others. The target exits 0 only
 when every line reads `pass`, so a non-zero exit means that something is
 open or failed, and the list says what. A stage that fails stops the target
 before its checks. The stage stamps include the thread count: the run of
-record was made with `THREADS=12`. From synthesis to GDS the flow took about
-1 h on 15 cores in the run of record of release 1.2, the window-start
-revision about 20 minutes, and the two sign-off runs with the own checks
-about 20 minutes.
+record was made with `THREADS=12`. In the run of record of release 1.3 the whole target took
+1 h 45 min on 15 cores, with hand-off views and a CI run beside it: the
+base from synthesis to GDS about 1 h 15 min, the own checks and the
+base's sign-off about 10 minutes, the window-start revision about 10
+minutes and its checks and sign-off about 10 minutes.
 
 `build/` holds every result and is not kept in the repository. The flow is
 described in the Implementation Flow document, and each run that decided
